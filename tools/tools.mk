@@ -98,6 +98,11 @@ TOOL_VERSIONS = gatesyn --version; $(LAYPNR) -version; eqcheck --version; poppy 
 # Clock arrival at the port registers, per corner
 CLOCK_PORTS = LAYOUT=$(1) SDC_FILE=$(2) CORNER=$(3) SPEF_FILE=$(4) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_ports.tcl
 
-# Hand-off views of one corner: $(call WRITE_HANDOFF,ODB,SPEF,CORNER,LIBS,DIR)
-WRITE_HANDOFF = ODB_FILE=$(1) SPEF_FILE=$(2) CORNER=$(3) LIB_FILES="$(4)" VIEW_DIR=$(5) VIEWS_WITHOUT_DRIVERS=1 \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/write_handoff.tcl > $(5)/$(3).log 2>&1
+# Hand-off views of one corner or one mode: $(call WRITE_HANDOFF,ODB,LIBS,DIR,SETTINGS,LOG)
+WRITE_HANDOFF = ODB_FILE=$(1) LIB_FILES="$(2)" VIEW_DIR=$(3) $(4) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/write_handoff.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
+# Timing model of one corner against the block: $(call CHECK_TIMING_MODEL,ODB,SPEF,LIBS,MODEL,CORNER,LOG)
+CHECK_TIMING_MODEL = status=0; ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES="$(3)" MODEL_FILE=$(4) CORNER=$(5) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/check_timing_model.tcl > $(6) 2>&1 || status=$$?; \
+	grep -v -e '^read ' -e 'generated-by' -e 'LPN-0001' $(6); exit $$status
