@@ -183,21 +183,72 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_recovery
 	  RECOVERY_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef
 	$(LAYOUT_FLOW) FLOW_VARIANT=leakage do-6_report do-gds
 
-# Hand-off views: GDS, LEF, timing models at SS and FF, netlist, SPEF, SDC, pin order, scan and Vt reports
+# Hand-off views: GDS, LEF, timing models and parasitics at SS and FF, netlist, SDC of each mode,
+# pin order, scan and Vt reports
 VIEWS := $(BUILD)/views
+VIEW_SOURCE := $(LEAKAGE_RESULTS)
+VIEW_WORK = $(VIEWS)/work
 .PHONY: views
 
-views: $(LEAKAGE_RESULTS)/6_final.gds
+views: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(call WRITE_HANDOFF,$(LEAKAGE_RESULTS)/6_final.odb,$(LEAKAGE_RESULTS)/6_final.spef,SS,$(SLOW_LIBS),$(VIEWS))
-	$(call WRITE_HANDOFF,$(LEAKAGE_RESULTS)/6_final.odb,$(LEAKAGE_RESULTS)/6_final.spef,FF,$(FAST_LIBS),$(VIEWS))
-	cp $(LEAKAGE_RESULTS)/6_final.gds $(VIEWS)/pscch_top.gds
-	cp $(LEAKAGE_RESULTS)/6_final.spef $(VIEWS)/pscch_top.spef
-	cp $(RESULTS)/pscch_pin_order.txt $(VIEWS)/pscch_pin_order.txt
-	python3 scripts/vt_mix.py $(LEAKAGE_RESULTS)/6_final.def > $(VIEWS)/pscch_vt_mix.txt
-	python3 scripts/scan_chains.py $(VIEWS)/pscch_top.v --lef-dir $(KIT_LEF) --hex $(VIEWS)/pscch_scan.hex --report $(VIEWS)/pscch_scan.txt
+	mkdir -p $(VIEW_WORK)
+	$(call WRITE_HANDOFF,$(VIEW_SOURCE)/6_final.odb,$(SLOW_LIBS),$(VIEWS),CORNER=SS VIEWS_WITHOUT_DRIVERS=1,$(VIEW_WORK)/ss.log)
+	$(call WRITE_HANDOFF,$(VIEW_SOURCE)/6_final.odb,$(FAST_LIBS),$(VIEWS),CORNER=FF VIEWS_WITHOUT_DRIVERS=1,$(VIEW_WORK)/ff.log)
+	for mode in func shift; do \
+	  $(call WRITE_HANDOFF,$(VIEW_SOURCE)/6_final.odb,$(SLOW_LIBS),$(VIEWS),MODE=$$mode,$(VIEW_WORK)/$$mode.log); \
+	done
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/pscch_top.gds
+	{ echo "# Standard cells of the final layout by threshold voltage, from the master's suffix (_R, _L, _SL);"; \
+	  echo "# taps, fill and decap are left out"; \
+	  python3 scripts/vt_mix.py $(VIEW_SOURCE)/6_final.def; } > $(VIEWS)/pscch_vt_mix.txt
+	python3 scripts/scan_chains.py $(VIEWS)/pscch_top.v --lef-dir $(KIT_LEF) --hex $(VIEW_WORK)/pscch_scan.hex --report $(VIEWS)/pscch_scan.txt
 	ls -l $(VIEWS)
+
+# Own checks of the views: the abstract against the final DEF, and each timing model against the
+# block at its corner, one session a corner
+VIEW_TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CHECK_ABSTRACT = python3 scripts/check_abstract.py $(1) $(2) --tech-lef $(VIEW_TECH_LEF)
+.PHONY: views-check views-faults
+
+views-check:
+	mkdir -p $(VIEW_WORK)
+	$(call CHECK_ABSTRACT,$(VIEWS)/pscch_top.lef,$(VIEW_SOURCE)/6_final.def)
+	$(call CHECK_TIMING_MODEL,$(VIEW_SOURCE)/6_final.odb,$(VIEWS)/pscch_top_ss.spef,$(SLOW_LIBS),$(VIEWS)/pscch_top_ss.lib,SS,$(VIEW_WORK)/check_ss.log)
+	$(call CHECK_TIMING_MODEL,$(VIEW_SOURCE)/6_final.odb,$(VIEWS)/pscch_top_ff.spef,$(FAST_LIBS),$(VIEWS)/pscch_top_ff.lib,FF,$(VIEW_WORK)/check_ff.log)
+
+# The same checks on bad copies of the views, each of which must fail with its own message.
+# The wrong-corner case hands the SS model over as the FF one.
+VIEW_FAULTS = $(VIEW_WORK)/faults
+ABSTRACT_FAULTS := abstract_reserved_track:reserved abstract_pin_shape:shapes abstract_pin_missing:missing abstract_size:SIZE
+
+views-faults:
+	rm -rf $(VIEW_FAULTS)
+	mkdir -p $(VIEW_FAULTS)
+	for entry in $(ABSTRACT_FAULTS); do \
+	  fault=$${entry%%:*}; message=$${entry##*:}; \
+	  sed -f tests/faults/$$fault.sed $(VIEWS)/pscch_top.lef > $(VIEW_FAULTS)/$$fault.lef; \
+	  if $(call CHECK_ABSTRACT,$(VIEW_FAULTS)/$$fault.lef,$(VIEW_SOURCE)/6_final.def) > $(VIEW_FAULTS)/$$fault.log; then \
+	    echo "$$fault: the abstract check passed a bad abstract"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL.*$$message" $(VIEW_FAULTS)/$$fault.log | sed "s/^/$$fault: /"; \
+	done
+	sed -f tests/faults/def_wire_on_reserved_track.sed $(VIEW_SOURCE)/6_final.def > $(VIEW_FAULTS)/def_wire_on_reserved_track.def
+	if $(call CHECK_ABSTRACT,$(VIEWS)/pscch_top.lef,$(VIEW_FAULTS)/def_wire_on_reserved_track.def) > $(VIEW_FAULTS)/def_wire_on_reserved_track.log; then \
+	  echo "def_wire_on_reserved_track: the abstract check passed a bad layout"; exit 1; \
+	fi
+	grep -m 1 '^FAIL: DEF metal on the reserved' $(VIEW_FAULTS)/def_wire_on_reserved_track.log
+	rm $(VIEW_FAULTS)/def_wire_on_reserved_track.def
+	python3 tests/faults/model_port_driver.py $(VIEWS)/pscch_top_ss.lib $(VIEW_FAULTS)/model_port_driver.lib
+	if ( $(call CHECK_TIMING_MODEL,$(VIEW_SOURCE)/6_final.odb,$(VIEWS)/pscch_top_ss.spef,$(SLOW_LIBS),$(VIEW_FAULTS)/model_port_driver.lib,SS,$(VIEW_FAULTS)/model_port_driver.log) ) > /dev/null; then \
+	  echo "model_port_driver: the model check passed a bad model"; exit 1; \
+	fi
+	grep -m 1 '^FAIL: .* differ from the block' $(VIEW_FAULTS)/model_port_driver.log
+	if ( $(call CHECK_TIMING_MODEL,$(VIEW_SOURCE)/6_final.odb,$(VIEWS)/pscch_top_ff.spef,$(FAST_LIBS),$(VIEWS)/pscch_top_ss.lib,FF,$(VIEW_FAULTS)/model_wrong_corner.log) ) > /dev/null; then \
+	  echo "model_wrong_corner: the model check passed a bad model"; exit 1; \
+	fi
+	grep -m 1 '^FAIL: .* differ from the block' $(VIEW_FAULTS)/model_wrong_corner.log
+	@echo "every bad view was caught"
 
 # The project's own checks of the final layout
 closure-checks: $(LEAKAGE_RESULTS)/6_final.gds
