@@ -253,7 +253,7 @@ views-faults:
 # The project's own checks of the final layout
 closure-checks: $(LEAKAGE_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(LEAKAGE_RESULTS)/6_final.def
-	python3 scripts/check_routing_layers.py $(LEAKAGE_RESULTS)/6_final.def
+	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(LEAKAGE_RESULTS)/6_final.def
 	for corner in SS FF; do $(call CLOCK_PORTS,$(LEAKAGE_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(LEAKAGE_RESULTS)/6_final.spef); done
 
 # Flow checks on the placed design
@@ -306,6 +306,24 @@ sources:
 # Floorplan and scan targets on the legalized placement
 floorplan-check: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
+
+# The floorplan and routing-layer checks on a copy of the placement with the grid's stacks moved
+# onto reserved M7 tracks, and on small DEFs with such faults; each must fail
+LAYER_FAULTS := $(FLOW_DIR)/layer_faults
+.PHONY: layer-faults
+
+layer-faults: $(RESULTS)/3_place.odb
+	rm -rf $(LAYER_FAULTS)
+	mkdir -p $(LAYER_FAULTS)
+	python3 tests/faults/stack_on_reserved_track.py $(RESULTS)/3_place.def $(LAYER_FAULTS)/stack_on_reserved_track.def
+	! python3 scripts/check_floorplan.py $(LAYER_FAULTS)/stack_on_reserved_track.def --config flow/config.mk > $(LAYER_FAULTS)/floorplan.log
+	grep '^FAIL no supply shape on a reserved M7 track' $(LAYER_FAULTS)/floorplan.log
+	for layout in $(LAYER_FAULTS)/stack_on_reserved_track.def tests/faults/routing_layers_power_stack.def tests/faults/routing_layers_reserved_track.def; do \
+	  ! python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $$layout > $(LAYER_FAULTS)/routing.log || exit 1; \
+	  grep -m 1 '^FAIL' $(LAYER_FAULTS)/routing.log; \
+	done
+	rm $(LAYER_FAULTS)/stack_on_reserved_track.def
+	@echo "every bad layout was caught"
 
 # Continuous integration: the sources' sign-off checks beside the flow through global placement
 # and its checks, which share no files, so the two run at once.

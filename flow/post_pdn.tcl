@@ -248,6 +248,119 @@ foreach net_name {VDD VSS} other {VSS VDD} {
   }
 }
 
+# Repeated stacks on the macro pins
+# A stack is one cut a layer, about 46 ohm from M4 to M9, and a path bank draws several
+# milliamps through the 44 pins of each net, so with one stack a pin the banks sat well
+# below the grid around them. We repeat every stack left on a macro pin across the width
+# that its pin and its M9 strap share, 0.15 um inside it. The copies stand three M7 tracks
+# (0.192 um) apart, so like the stack itself they sit on free tracks and never on one
+# kept for the modem. Where the stack still ends in its own V8 cut, the
+# copies join it on an M8 bar along the pin and get a V8 cut each. Under an M8 strap of
+# its own net they land on the strap like the stack itself.
+set stack_step [expr {round(0.192 * $dbu)}]
+set stack_margin [expr {round(0.15 * $dbu)}]
+set cut89 [$tech findVia VIA89]
+set repeated 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  set bases {}
+  set parts {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $m9 && [$box getDX] == $m9_width} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          lappend parts $box
+        }
+      } elseif {[$box getWireShapeType] ne "FOLLOWPIN"} {
+        if {[via_layers $box] eq {M4 M5}} {
+          lappend bases $box
+        }
+        lappend parts $box
+      }
+    }
+  }
+  set rows {}
+  foreach box $parts {
+    dict lappend rows [expr {[$box yCenter] / 100}] $box
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach base $bases {
+    lassign [$base getViaXY] x y
+    set low ""
+    foreach macro $macros {
+      lassign $macro x0 x1 y0 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        foreach strap $straps {
+          lassign $strap left right
+          if {$x > $left && $x < $right} {
+            set low [expr {max($x0, $left) + $stack_margin}]
+            set high [expr {min($x1, $right) - $stack_margin}]
+          }
+        }
+      }
+    }
+    if {$low eq ""} {
+      continue
+    }
+
+    set stack {}
+    set top ""
+    foreach bucket [list [expr {$y / 100 - 1}] [expr {$y / 100}] [expr {$y / 100 + 1}]] {
+      if {![dict exists $rows $bucket]} {
+        continue
+      }
+      foreach box [dict get $rows $bucket] {
+        if {abs([$box xCenter] - $x) > 200 || abs([$box yCenter] - $y) > 60} {
+          continue
+        }
+        if {[$box isVia] && [via_layers $box] eq {M8 M9}} {
+          set top $box
+        } elseif {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+          lappend stack $box
+        }
+      }
+    }
+
+    set offsets {}
+    for {set shift $stack_step} {$x + $shift <= $high} {incr shift $stack_step} {
+      lappend offsets $shift
+    }
+    for {set shift -$stack_step} {$x + $shift >= $low} {incr shift -$stack_step} {
+      lappend offsets $shift
+    }
+    foreach shift $offsets {
+      foreach box $stack {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] via_x via_y
+          odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y STRIPE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax] DRCFILL
+        }
+      }
+      if {$top ne ""} {
+        odb::dbSBox_create $swire $cut89 [expr {$x + $shift}] $y STRIPE
+      }
+      incr repeated
+    }
+    # The bar also covers the fill patch under the stack's own V8 cut, which reaches
+    # 0.114 um west and 0.075 um east of it.
+    if {$top ne "" && $offsets ne ""} {
+      set first [expr {$x + min(0, [tcl::mathfunc::min {*}$offsets]) - round(0.114 * $dbu)}]
+      set last [expr {$x + max(0, [tcl::mathfunc::max {*}$offsets]) + round(0.075 * $dbu)}]
+      odb::dbSBox_create $swire $m8 $first [expr {$y - round(0.02 * $dbu)}] $last [expr {$y + round(0.02 * $dbu)}] DRCFILL
+    }
+  }
+}
+
 # M8 straps and their vias to M9
 set via_name pscch_via89
 set via [$block findVia $via_name]
@@ -288,7 +401,7 @@ foreach net_name {VSS VDD} {
 
 source $::env(LAYOUT_DIR)/m7_reserve.tcl
 
-puts "pscch grid: $m8_straps M8 strap pieces, $m89_vias M8-M9 via arrays, $dropped stacks dropped, $merged stacks ending on M8"
+puts "pscch grid: $m8_straps M8 strap pieces, $m89_vias M8-M9 via arrays, $dropped stacks dropped, $merged stacks ending on M8, $repeated stacks repeated on macro pins"
 
 # Every supply shape must reach the grid
 check_power_grid -net VDD
