@@ -8,8 +8,14 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_cfg}]
 
 # Test mode
-# Shift holds scan_en high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so the scan-enable tree is timed from the port to every scan flop
+# and to the test enable of every clock gate. On the tester it changes between shift and capture
+# within one shift cycle, so the 40% input budget below applies to it like to scan_in. With
+# scan_en free this mode also times the capture paths through the flops' functional inputs at
+# the shift clock, including the transfers between clk_core and clk_cfg, which the tester
+# clocks from one source. Setup holds because the shift period is over eight functional
+# periods. The hold paths are those closed in func on the same trees, and the two trees
+# arrive within about 10 ps of each other.
 # The tester keeps the core reset released while it shifts.
 set_case_analysis 1 [get_ports rst_core_n]
 # The register-port reset is released as well.
