@@ -93,6 +93,8 @@ module tb_decoder;
   longint handover_cycle [MAX_CANDIDATES];
   bit free_at_handover [MAX_CANDIDATES];
   longint taken_cycle = 0;
+  longint result_at [MAX_CANDIDATES];
+  int handovers = 0;
   int seed = 1;
   bit verbose = 1'b0;
 
@@ -158,6 +160,53 @@ module tb_decoder;
     end
   endtask
 
+  // Code construction requested while a candidate is decoded. The rank ROM belongs to the decode
+  // until the decoder goes idle with its result, so the search must wait for that cycle. Because the
+  // request is already waiting, it then ends one cycle short of the model's count after the result.
+  int overlap_checks = 0;
+
+  task automatic run_construction_during_decode(int set, int n);
+    logic [87:0] word;
+    longint requested;
+    int expected_cycles;
+    word = construct[set];
+    expected_cycles = int'(word[87:72]);
+    @(negedge clk);
+    while (handovers <= n || u_decoder.state != 2'd2) begin
+      @(negedge clk);
+    end
+    repeat (100) @(negedge clk);
+    if (u_decoder.state != 2'd2) begin
+      $display("ERROR construction during decode: candidate %0d no longer decoding", n);
+      errors++;
+    end
+    cc_enable = word[71:68];
+    cc_three_sym = word[67:64];
+    for (int c = 0; c < 4; c++) begin
+      cc_k[c] = word[36 + 7 * c +: 7];
+    end
+    cc_start = 1'b1;
+    requested = cycle;
+    @(negedge clk);
+    cc_start = 1'b0;
+    while (!cc_done) begin
+      @(negedge clk);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (cc_threshold[c] !== word[9 * c +: 9]) begin
+        $display("ERROR construction during decode, set %0d carrier %0d: threshold %0d, expected %0d", set, c, cc_threshold[c], word[9 * c +: 9]);
+        errors++;
+      end
+    end
+    if (result_at[n] == 0 || cycle - result_at[n] != longint'(expected_cycles) - 1) begin
+      $display("ERROR construction during decode: requested at cycle %0d, done at %0d, result of candidate %0d %s, model %0d cycles after it",
+               requested, cycle, n, result_at[n] == 0 ? "not out yet" : $sformatf("at %0d", result_at[n]), expected_cycles - 1);
+      errors++;
+    end else begin
+      overlap_checks++;
+    end
+  endtask
+
   // Loader: fills alternate buffers with random gaps, so its writes fall between the paths' writes
   task automatic run_loader();
     for (int n = 0; n < candidates; n++) begin
@@ -192,6 +241,7 @@ module tb_decoder;
         @(negedge clk);
       end
       handover_cycle[n] = cycle;
+      handovers++;
       @(negedge clk);
       dec_in_valid = 1'b0;
       free_at_handover[n] = ext_half_free[buffer];
@@ -213,6 +263,7 @@ module tb_decoder;
         @(negedge clk);
       end
       valid_cycle = cycle;
+      result_at[n] = cycle;
       if (free_at_handover[n] && (n == 0 || taken_cycle < valid_cycle - 1)) begin
         if (valid_cycle - handover_cycle[n] != longint'(meta[n][39:24])) begin
           $display("ERROR candidate %0d: %0d cycles from handover to result, model %0d", n, valid_cycle - handover_cycle[n], meta[n][39:24]);
@@ -303,14 +354,16 @@ module tb_decoder;
     fork
       run_loader();
       run_extractor();
+      run_construction_during_decode(0, candidates / 2);
     join
 
     repeat (10) @(negedge clk);
     $display("construction sets %0d, candidates %0d, results %0d", construct_sets, candidates, results);
-    $display("metric checks %0d, survivor row checks %0d, cycle checks %0d, errors %0d", metric_checks, row_checks, cycle_checks, errors);
+    $display("metric checks %0d, survivor row checks %0d, cycle checks %0d, construction during decode %0d, errors %0d",
+             metric_checks, row_checks, cycle_checks, overlap_checks, errors);
     $display("loader writes during decoding %0d, refused for a path write %0d", loader_during_decode, loader_refused);
     $display("reads of a row in the cycle it is written: %0d on rows in use, %0d on the loader's other buffer", same_row_collisions, loader_row_collisions);
-    if (candidates == 0 || construct_sets == 0 || results != candidates || cycle_checks == 0 || loader_refused == 0 || same_row_collisions != 0 || errors != 0) begin
+    if (candidates == 0 || construct_sets == 0 || results != candidates || cycle_checks == 0 || overlap_checks != 1 || loader_refused == 0 || same_row_collisions != 0 || errors != 0) begin
       $display("FAIL");
       $fatal(1, "decoder unit testbench failed");
     end
