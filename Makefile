@@ -151,15 +151,15 @@ $(RESULTS)/6_final.gds: $(KEYS)/finish.key
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 
-# ECO on the routed database, with sign-off's parasitics
+# ECO on the routed database, with its own extraction
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/pscch/eco
 LEAKAGE_RESULTS := $(FLOW_DIR)/results/asap7/pscch/leakage
-SIGNOFF_PARASITICS := build/signoff/pscch/parasitics
 
-# The ECO reads sign-off's parasitics when a sign-off run has left them, else the flow's own extraction,
-# which uses the same RC rules (ASAP7 has one set for both corners).
-ECO_SPEF_SLOW = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/SS.spef) $(RESULTS)/6_final.spef)
-ECO_SPEF_FAST = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/FF.spef) $(RESULTS)/6_final.spef)
+# The ECO reads the routed layout's own extraction, which uses sign-off's RC rules (ASAP7 has one set
+# for both corners). Parasitics left by an earlier sign-off run belong to an older layout, whose nets
+# no longer match after any change in placement or routing.
+ECO_SPEF_SLOW = $(RESULTS)/6_final.spef
+ECO_SPEF_FAST = $(RESULTS)/6_final.spef
 .PHONY: eco leakage closure-checks
 
 eco: $(ECO_RESULTS)/6_final.gds
@@ -287,13 +287,32 @@ $(FLOW_DIR)/equivalence.pass: $(KEYS)/equivalence.key
 	rm -rf $(FLOW_DIR)/equivalence
 	mkdir -p $(FLOW_DIR)/equivalence/ref $(FLOW_DIR)/equivalence/net $(FLOW_DIR)/equivalence/hints
 	$(EQ_REFERENCE)
-	$(call EQ_NETLIST,$(PLACED_STAGE))
+	$(call EQ_NETLIST,$(RESULTS)/$(PLACED_STAGE).odb)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/hints/
 	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	$(EQ_GOLDEN_X) >> $(EQ_DIR)/job.yaml
 	$(EQUIVALENCE) || { tail -n 20 $(EQ_LOG); exit 1; }
 	tail -n 3 $(EQ_LOG)
 	touch $@
+
+# Equivalence of the final netlist with the RTL. Sign-off's rtl check leaves the outputs of
+# restructured arithmetic to random cycles, so this proof decides every register of the final layout.
+EQ_FINAL_DIR = $(realpath $(BUILD))/flow/equivalence_final
+.PHONY: equivalence-final
+
+equivalence-final: $(LEAKAGE_RESULTS)/6_final.gds
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/ref $(EQ_FINAL_DIR)/net $(EQ_FINAL_DIR)/hints
+	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(EQ_FINAL_DIR)
+
+equivalence-final-run:
+	$(EQ_REFERENCE)
+	$(call EQ_NETLIST,$(LEAKAGE_RESULTS)/6_final.odb)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/hints/
+	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	$(EQ_GOLDEN_X) >> $(EQ_DIR)/job.yaml
+	$(EQUIVALENCE) || { tail -n 20 $(EQ_LOG); exit 1; }
+	tail -n 3 $(EQ_LOG)
 
 # Model tests
 model-tests:
@@ -334,9 +353,14 @@ ci-flow:
 	$(MAKE) -j1 checks floorplan-check equivalence early xprop scan-sim
 
 # Full sign-off on the finished layout
-signoff: closure-checks xprop
+# Full sign-off on the final layout, after the project's own checks of it and the hand-off views,
+# which sign-off compares with the committed ones
+signoff: closure-checks xprop views
+	$(MAKE) views-check
+	$(MAKE) layer-faults
+	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
-	signoff run -j $(THREADS) signoff/pscch.toml
+	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)
