@@ -9,6 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 CHAIN_COUNT = 16
+CLOCK_PORTS = ("clk_core", "clk_cfg")
 LEF_NAMES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef",
              "fakeregfile_128x64.lef", "fakeram7_256x32.lef"]
@@ -100,6 +101,7 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.aliases = aliases
+        self.outputs = outputs
         for port, net in aliases.items():
             if port in self.driver:
                 self.conflicts.append(f"{port} driven by {self.driver[port][0]} and by net {net}")
@@ -111,34 +113,68 @@ class Netlist:
             net = self.aliases[net]
         return net
 
+    def output_net(self, name):
+        for pin, net in self.pins[name].items():
+            if pin in self.outputs[self.cells[name]]:
+                return net
+        return None
+
 
 def kind(cell):
-    for prefix, label in (("SDF", "scan_flop"), ("DLL", "latch"), ("DHL", "latch"),
+    for prefix, label in (("SDF", "scan_flop"), ("DLL", "latch"), ("DHL", "latch"), ("ICG", "clock_gate"),
                           ("INV", "inverter"), ("BUF", "buffer"), ("HB", "buffer")):
         if cell.startswith(prefix):
             return label
     return "other"
 
 
+def clock_domains(netlist):
+    """Clock port of every flop and latch, traced through clock gates, buffers and inverters."""
+    names = defaultdict(list)
+    for alias in netlist.aliases:
+        names[netlist.resolve(alias)].append(alias)
+    domains = defaultdict(set)
+    for clock in CLOCK_PORTS:
+        frontier = [clock]
+        seen = set(frontier)
+        while frontier:
+            next_nets = []
+            for net in frontier:
+                for name, pin in [load for alias in [net] + names[net] for load in netlist.loads[alias]]:
+                    label = kind(netlist.cells[name])
+                    if label in ("scan_flop", "latch") and pin == "CLK":
+                        domains[name].add(clock)
+                        continue
+                    if (label == "clock_gate" and pin == "CLK") or (label in ("buffer", "inverter") and pin == "A"):
+                        output = netlist.output_net(name)
+                        output = output and netlist.resolve(output)
+                        if output and output not in seen:
+                            seen.add(output)
+                            next_nets.append(output)
+            frontier = next_nets
+    return {name: "/".join(sorted(clocks)) for name, clocks in domains.items()}
+
+
 def trace_chain(netlist, index):
     net = netlist.resolve(f"scan_out[{index}]")
-    flops = []
-    latches = []
+    cells = []
+    flop_count = 0
     inversions = 0
     while net != f"scan_in[{index}]":
         if net not in netlist.driver:
             if re.fullmatch(r"scan_in\[\d+\]", net):
                 raise ValueError(f"chain {index} starts at {net}")
-            raise ValueError(f"chain {index}: net {net} has no driver after {len(flops)} flops")
+            raise ValueError(f"chain {index}: net {net} has no driver after {flop_count} flops")
         name, pin = netlist.driver[net]
         cell = netlist.cells[name]
         label = kind(cell)
         if label == "scan_flop" and pin == "QN":
-            flops.append(name)
+            cells.append((name, "flop"))
+            flop_count += 1
             inversions += 1
             net = netlist.pins[name].get("SI")
         elif label == "latch" and pin == "Q":
-            latches.append(name)
+            cells.append((name, "latch"))
             net = netlist.pins[name].get("D")
         elif label in ("buffer", "inverter"):
             inversions += label == "inverter"
@@ -148,11 +184,10 @@ def trace_chain(netlist, index):
         if net is None:
             raise ValueError(f"chain {index}: {name} has an open scan input")
         net = netlist.resolve(net)
-        if len(flops) > len(netlist.cells):
+        if len(cells) > len(netlist.cells):
             raise ValueError(f"chain {index} loops")
-    flops.reverse()
-    latches.reverse()
-    return flops, latches, inversions
+    cells.reverse()
+    return cells, inversions
 
 
 def enable_inversions(netlist, flop):
@@ -180,6 +215,7 @@ def main():
 
     netlist = Netlist(args.netlist, output_pins(args.lef_dir))
     scan_flops = {name for name, cell in netlist.cells.items() if kind(cell) == "scan_flop"}
+    domains = clock_domains(netlist)
     problems = list(netlist.conflicts)
     chains = []
     for index in range(CHAIN_COUNT):
@@ -187,11 +223,12 @@ def main():
             chains.append(trace_chain(netlist, index))
         except ValueError as error:
             problems.append(str(error))
-            chains.append(([], [], 0))
+            chains.append(([], 0))
+    flop_lists = [[name for name, role in cells if role == "flop"] for cells, _ in chains]
 
     # Every scan flop on exactly one chain
     owner = {}
-    for index, (flops, _, _) in enumerate(chains):
+    for index, flops in enumerate(flop_lists):
         for flop in flops:
             if flop in owner:
                 problems.append(f"{flop} lies on chains {owner[flop]} and {index}")
@@ -200,7 +237,7 @@ def main():
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
 
-    lengths = [len(flops) for flops, _, _ in chains]
+    lengths = [len(flops) for flops in flop_lists]
     if max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
 
@@ -212,23 +249,92 @@ def main():
         except ValueError as error:
             problems.append(str(error))
 
+    unclocked = sorted(flop for flop in scan_flops if flop not in domains)
+    if unclocked:
+        problems.append(f"{len(unclocked)} scan flops take no clock from {' or '.join(CLOCK_PORTS)}, first {unclocked[0]}")
+
+    # Lockup latches and clock changes along each chain
+    # A lockup latch must run on the clock of the flop ahead of it, because it holds that
+    # flop's bit while the flop of the other clock, which may be clocked late, still samples.
+    crossings = []
+    for index, (cells, _) in enumerate(chains):
+        found = []
+        position = 0
+        previous = None
+        latch = None
+        for name, role in cells:
+            if role == "latch":
+                latch = name
+                continue
+            position += 1
+            if previous is not None:
+                before, after = domains.get(previous, "none"), domains.get(name, "none")
+                if latch is not None:
+                    found.append((latch, position - 1, before, after))
+                    if domains.get(latch, "none") != before:
+                        problems.append(f"chain {index}: latch {latch} runs on {domains.get(latch, 'no clock')}, "
+                                        f"the flop ahead of it on {before}")
+                elif before != after:
+                    problems.append(f"chain {index}: {previous} ({before}) shifts into {name} ({after}) "
+                                    f"without a lockup latch")
+            elif latch is not None:
+                problems.append(f"chain {index}: latch {latch} sits between scan_in[{index}] and the first flop")
+            previous = name
+            latch = None
+        if latch is not None:
+            problems.append(f"chain {index}: latch {latch} sits between the last flop and scan_out[{index}]")
+        crossings.append(found)
+
+    # Summary
     lines = [f"{len(scan_flops)} scan flops, {len(netlist.cells)} cells"]
-    for index, (flops, latches, inversions) in enumerate(chains):
+    for index, ((cells, inversions), flops) in enumerate(zip(chains, flop_lists)):
         if not flops:
             lines.append(f"chain {index:2d}: not traced")
             continue
         polarity = "inverted" if inversions % 2 else "true"
         lines.append(f"chain {index:2d}: {len(flops)} flops, {inversions} inversions ({polarity}), "
-                     f"{len(latches)} latches, {flops[0]} .. {flops[-1]}")
+                     f"{len(cells) - len(flops)} latches, {flops[0]} .. {flops[-1]}")
     lines += [f"problem: {text}" for text in problems[:50]]
     if len(problems) > 50:
         lines.append(f"problem: {len(problems) - 50} more")
+    summary = list(lines)
+
+    # Each chain in shift order, flop positions counted from scan_in
+    for index, ((cells, inversions), flops) in enumerate(zip(chains, flop_lists)):
+        lines += ["", f"chain {index:2d}"]
+        if not flops:
+            lines.append("not traced")
+            continue
+        polarity = "inverted" if inversions % 2 else "true"
+        lines.append(f"scan_in[{index}] to scan_out[{index}], {len(flops)} flops, {inversions} inversions ({polarity})")
+        runs = []
+        for position, flop in enumerate(flops, 1):
+            domain = domains.get(flop, "none")
+            if runs and runs[-1][0] == domain:
+                runs[-1][2] = position
+            else:
+                runs.append([domain, position, position])
+        lines.append("clocks: " + ", ".join(f"{domain} flops {first} to {last}" for domain, first, last in runs))
+        for latch, position, before, after in crossings[index]:
+            lines.append(f"lockup latch {latch} ({netlist.cells[latch]}, {domains.get(latch, 'no clock')}) "
+                         f"between flops {position} ({before}) and {position + 1} ({after})")
+        if not crossings[index]:
+            lines.append("lockup latch: none")
+        position = 0
+        for name, role in cells:
+            if role == "latch":
+                lines.append(f"{'latch':>5}  {name}  {domains.get(name, 'none')}")
+                continue
+            position += 1
+            lines.append(f"{position:5d}  {name}  {domains.get(name, 'none')}")
+
     args.report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    print("\n".join(summary))
+    print(f"shift order of every chain in {args.report}")
 
     # One line a chain, {length[15:0], inverted}, then the terminator
     with args.hex.open("w") as handle:
-        for flops, _, inversions in chains:
+        for (_, inversions), flops in zip(chains, flop_lists):
             handle.write(f"{len(flops):04x}{inversions % 2:04x}\n")
         handle.write("ffffffff\n")
 
