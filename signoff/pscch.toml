@@ -20,6 +20,19 @@ sdc = ["constraints/pscch_func.sdc"]
 name = "shift"
 sdc = ["constraints/pscch_shift.sdc"]
 
+# Hand-off views committed in views/, made by `make views` from the final layout
+[[rebuilt]]
+committed = "views/pscch_top.lef"
+built = "build/views/pscch_top.lef"
+
+[[rebuilt]]
+committed = "views/pscch_top_*.lib"
+built = "build/views/pscch_top_*.lib"
+
+[[rebuilt]]
+committed = "views/pscch_*.txt"
+built = "build/views/pscch_*.txt"
+
 # Memories, with the block's own simulation models
 [[macro]]
 name = "fakeram_256x128"
