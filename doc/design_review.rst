@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
-through it. A second reading of the plan and the requirements added the cases R15 to R19. Each row gives the
+through it. A second reading of the plan and the requirements added the cases R15 to R19, and the first full
+sign-off added R20 and R21. Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
@@ -136,3 +137,23 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The arm captures the configuration into a pending set at the ARM write, and a second arm while one is
        pending is ignored and flagged.
      - ``registers``
+   * - R20
+     - Both sign-off modes held ``scan_en`` by case analysis, so the scan-enable tree from the port to every
+       scan flop and to every clock gate's test enable was timed in neither mode. On the tester ``scan_en``
+       changes between shift and capture within one shift cycle.
+     - serious
+     - The shift mode leaves ``scan_en`` free with the same 40% input budget as ``scan_in``. This also times
+       the capture paths through the flops' functional inputs at the shift clock, and the transfers between
+       ``clk_core`` and ``clk_cfg``, which the tester clocks from one source.
+     - Sign-off ``slack``, ``clocks`` and ``electrical`` in ``shift`` (``runs/r11_closure.rst``)
+   * - R21
+     - Five mutants survived the testbench: the demapper's zero-word address load one edge late (16), the
+       intake clock gate closed while channel estimation holds a job (25), the stage-1 operand of a dropped
+       lane (99), and code construction not waiting for an idle decoder (103, 105).
+     - minor
+     - No design change. 25 is caught by the pause-timing check of ``backpressure``. 16 changes only the
+       demapper's output register in a cycle that the LLR buffer does not read, and the front-end unit bench
+       requires the word to be held for that cycle. 103 and 105 cannot occur in the block, since the sequencer
+       starts construction only after the last record of a slot, and the decoder unit bench starts one in the
+       middle of a decode. 99 changes a lane whose result every stage drops, so no sequence can expose it.
+     - ``backpressure``; front-end and decoder unit benches; sign-off ``mutants`` (``runs/r11_closure.rst``)

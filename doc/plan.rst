@@ -430,29 +430,37 @@ SRAM models and are conservative estimates.
 Size budget
 -----------
 
+The first estimate put the placed block at about 50,000 cells. The synthesized design is larger, and the
+corrected plan is about 69,000 placed cells, of which the decoder is about 29,000, with about 11,900 flops
+(first estimate 9,000). The decoder grew because every surviving path keeps its own copy of the partial sums
+(255 bits) and of the register-stage LLRs (240 bits), and on every information bit each path copies both from
+the parent that the list sort picks. That copy is a wide multiplexer in front of each of those flops in all
+four paths. The figures below are from synthesis at 1,176 ps (``runs/r04_sizing.rst``) and from the routed
+layout.
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Cells (plan)
+     - Cells (first estimate)
+     - Cells (corrected plan)
    * - Decoder
      - 18,000
-   * - MMSE combining at MMSE_CYCLES = 2
-     - 7,000
-   * - Intake and channel estimation
-     - 6,000
-   * - Extractor and queue
+     - about 29,000
+   * - Intake, channel estimation, MMSE combining at MMSE_CYCLES = 4 and demapper
+     - 15,000
+     - about 21,000
+   * - Extractor, queue, LLR buffer wrapper, configuration and sequencer
+     - 12,000
+     - about 9,500
+   * - Hold repair, clock tree, port buffers and setup repair
      - 5,000
-   * - LLR buffer wrapper
-     - 3,500
-   * - Configuration and sequencer
-     - 3,500
-   * - Demapper
-     - 2,000
-   * - Hold repair, clock tree and setup repair
-     - 5,000
+     - about 9,000
    * - Placed total
      - about 50,000
+     - about 69,000
 
-``MMSE_CYCLES`` (1 to 4) moves the size most, and it is set after the first synthesis so that the placed cell
-count comes nearest 50,000. The choice and the counts behind it are recorded in ``runs/``.
+Of the parameters, ``MMSE_CYCLES`` (1 to 4) moves the size most, but only by about 1,000 cells, since
+combining is now a small part of the block. It is set to 4, which comes nearest the first estimate of 50,000.
+The design is neither padded nor cut to reach a count. The choice and the counts behind it are recorded in
+``runs/``.
