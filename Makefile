@@ -350,7 +350,7 @@ ci: rtl model-tests
 	$(MAKE) -j2 sources ci-flow
 
 ci-flow:
-	$(MAKE) -j1 checks floorplan-check equivalence early xprop scan-sim
+	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
 
 # Full sign-off on the finished layout
 # Full sign-off on the final layout, after the project's own checks of it and the hand-off views,
