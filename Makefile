@@ -355,7 +355,7 @@ ci-flow:
 # Full sign-off on the finished layout
 # Full sign-off on the final layout, after the project's own checks of it and the hand-off views,
 # which sign-off compares with the committed ones
-signoff: closure-checks xprop views
+signoff: closure-checks floorplan-check xprop views
 	$(MAKE) views-check
 	$(MAKE) layer-faults
 	$(MAKE) equivalence-final
