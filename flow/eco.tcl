@@ -88,6 +88,33 @@ if {!$hold_only} {
 }
 puts "pscch eco: $port_buffers input ports given back their buffer"
 
+# Hold margin
+# Sign-off's own extraction reads hold up to 4 ps closer than ours at the macros' pins, and on R11
+# its closest path, at a path bank's write-address pin, came out at 16.0 ps at FF. Every endpoint
+# within 20 ps of a hold miss, and every macro input within 25 ps, gets a delay cell at its pin
+# where its setup slack leaves room for one.
+set margin_cells 0
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"]
+if {!$hold_only} {
+  set paths [concat [find_timing_paths -path_delay min -slack_max 20 -group_path_count 2000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay min -slack_max 25 -to $macro_inputs -group_path_count 2000 -endpoint_path_count 1]]
+  set seen {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[dict exists $seen [get_full_name $pin]]} {
+      continue
+    }
+    dict set seen [get_full_name $pin] 1
+    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$setup_path ne "" && [get_property $setup_path slack] > 150} {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_margin -net_name eco_margin_net
+      incr margin_cells
+    }
+  }
+}
+puts "pscch eco: $margin_cells delay cells for hold margin"
+
 # Hold misses that repair leaves get a delay cell right at the failing pin.
 set hold_buffers 0
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
