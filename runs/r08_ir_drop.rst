@@ -37,3 +37,6 @@ so the drop figures are conservative estimates.
 Attempt 3 routed with 0 router markers in the flow and kept the flow's setup slack positive. Its sign-off
 routing check is recorded in the run table; its DRC, LVS and timing at sign-off were not run in this session,
 so the grid of the signed layout is still the one of attempt 2, and the IR item stays open.
+
+The grid of attempt 3 went into ``flow/post_pdn.tcl`` afterwards, and R11, rebuilt with it, passed the whole
+sign-off at the same figures (``runs/r11_ir_grid.rst``).
