@@ -1,15 +1,15 @@
 name,figure,value
 pscch,bench_deadline_cycles,57408
-pscch,cell_area_um2,10127.2
+pscch,cell_area_um2,10135.9
 pscch,core_area_um2,34422.8
 pscch,die_area_um2,36078.2
 pscch,excepted_endpoints,830
 pscch,exceptions,9
-pscch,hold_slack_ns,0.015984
+pscch,hold_slack_ns,0.018526
 pscch,max_delays_ns,1.176
 pscch,period_ns,1.176
-pscch,power_mw,49.2645
+pscch,power_mw,49.2653
 pscch,setup_slack_ns,0.031261
 pscch,synth_cells,59543
 pscch,timed_endpoints,62081
-pscch,wire_length_um,415747
+pscch,wire_length_um,415828
