@@ -145,7 +145,7 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The shift mode leaves ``scan_en`` free with the same 40% input budget as ``scan_in``. This also times
        the capture paths through the flops' functional inputs at the shift clock, and the transfers between
        ``clk_core`` and ``clk_cfg``, which the tester clocks from one source.
-     - Sign-off ``slack``, ``clocks`` and ``electrical`` in ``shift`` (``runs/r11_closure.rst``)
+     - Sign-off ``slack``, ``clocks`` and ``electrical`` in ``shift`` (``runs/r12_closure.rst``)
    * - R21
      - Five mutants survived the testbench: the demapper's zero-word address load one edge late (16), the
        intake clock gate closed while channel estimation holds a job (25), the stage-1 operand of a dropped
@@ -156,4 +156,4 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        requires the word to be held for that cycle. 103 and 105 cannot occur in the block, since the sequencer
        starts construction only after the last record of a slot, and the decoder unit bench starts one in the
        middle of a decode. 99 changes a lane whose result every stage drops, so no sequence can expose it.
-     - ``backpressure``; front-end and decoder unit benches; sign-off ``mutants`` (``runs/r11_closure.rst``)
+     - ``backpressure``; front-end and decoder unit benches; sign-off ``mutants`` (``runs/r12_closure.rst``)

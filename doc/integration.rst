@@ -1,71 +1,384 @@
 Integration notes
 =================
 
-Kintampo-PSCCH is handed to the modem top as a hardened flat block. This note gives what the top needs to
-place, power, clock and test it. The ports and their behaviour are in the interface specification
-(``doc/interface.rst``).
+Kintampo-PSCCH is handed to the modem top as one hardened, flat ASAP7 block (``pscch_top``) that contains its
+ten SRAM macros. The top places it, feeds both supply rails from the bumps above it, connects the pins on its
+west, east and south edges, and may run its own wires across it on reserved M7 tracks. The behaviour at the
+ports is in the interface specification (``doc/interface.rst``).
 
-Views
------
+Each figure below names the layout or run it was taken from. R12 is the released layout, built from a clean
+checkout and signed off in full (``runs/r12_closure.rst``), and R8 and R11 are the records of the IR attempts
+(``runs/r08_ir_drop.rst``, ``runs/r11_ir_grid.rst``).
 
-``make views`` writes the hand-off views of the final layout (after leakage recovery) into ``build/views``:
+Outline and pins
+----------------
 
-.. list-table::
+The block is a 3:2 rectangle with its long side east-west, 231.984 x 155.520 um (LEF ``SIZE``, R12 layout).
+The core is 227.664 x 151.200 um, 2.16 um inside the die on every side. Samples enter on the west edge, records
+leave on the east edge, and the register port, clocks, resets and scan pins are on the south edge. The north
+edge has no pins. Every pin is a 0.024 um wide shape reaching 0.3 um into the die.
+
+.. list-table:: Pins by edge (R12 layout, ``pscch_pin_order.txt``)
    :header-rows: 1
+   :widths: 10 8 8 74
 
-   * - File
-     - Contents
-   * - ``pscch_top.gds``
-     - Layout, merged with the kit's cells. The SRAM macros are abstract in this kit and have no layout.
-   * - ``pscch_top.lef``
-     - Abstract with pins, M1 to M7 obstructions and the reserved M7 tracks as obstruction strips
-   * - ``pscch_top_ss.lib``, ``pscch_top_ff.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session of its own and without port
-       drivers, so the top's own drivers apply
-   * - ``pscch_top.v``, ``pscch_top.spef``, ``pscch_top.sdc``
-     - Netlist (taps, fill and decap left out), parasitics and the functional constraints as written
-   * - ``pscch_pin_order.txt``
-     - Pin order by edge
-   * - ``pscch_scan.txt``, ``pscch_vt_mix.txt``
-     - Scan chains (order, length and polarity) and the Vt mix of the standard cells
+   * - Edge
+     - Pins
+     - Layer
+     - Order and spacing
+   * - West
+     - 68
+     - M4
+     - North to south ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[16:0]``,
+       ``s_axis_tdata[47:0]``, from y = 148.284 um down to 7.212 um at about 2.09 um pitch
+   * - East
+     - 98
+     - M4
+     - North to south ``sci_valid``, ``sci_ready``, ``sci_data[95:0]``, from y = 40.860 um down to 3.372 um at
+       about 0.41 um pitch, in the stretch of edge below the survivor memory
+   * - South
+     - 120
+     - M5
+     - Register port, clocks, resets and ``scan_en`` at 1 um pitch from x = 63.996 um (``rst_cfg_n``) to
+       150.972 um (``cfg_rdata[0]``), with ``clk_cfg`` at 65.004 um and ``clk_core`` at 115.980 um. Each chain's
+       ``scan_in[k]`` and ``scan_out[k]`` sit 1 um apart at the middle of the k-th of 16 stripes of the core,
+       from x = 8.508 um (``scan_in[0]``) to 222.492 um (``scan_out[15]``). Inside the register-port group they
+       fall halfway between its pins.
 
-Every path that touches an SRAM macro rests on the kit's typical-only macro views, derated by 10%, so its
-figures are estimates.
+The pin-order view gives every pin with its edge, index along the edge, layer and centre.
 
-Outline, pins and routing
--------------------------
+Routing over the block
+----------------------
 
-The block is a 3:2 rectangle, long side east-west. The outline follows from the netlist at 52% starting
-utilization and is recorded with each run (``runs/``). Samples enter on the west edge, records leave on the
-east edge, and the register port, scan, clock and reset pins are on the south edge, with ``clk_core`` near the
-middle of it.
+The block routes its signals on M1 to M7 and uses M8 and M9 for its supply grid alone. The top may route across
+the block on M7 only, and only on the reserved tracks, which are every third track of the M7 grid starting with
+the first. The M7 grid is the platform's (offset 0.016 um, pitch 0.064 um, tracks running north-south), so the
+reserved tracks lie at x = 0.016 + 0.192 k um for k = 0 to 1208, 1,209 of the 3,625 tracks, over the full
+height of the die (R12 layout). A top wire on them must be of minimum width (0.032 um), enter and leave at the
+north and south edges, and drop no via into the block.
 
-Signals use M1 to M7. Every third M7 track across the whole block is left to the modem top for its sample and
-DSP buses. Those tracks are routing obstructions in the block and strips in its LEF, and no block wire or via
-lies on them. M8 and M9 carry only power.
+Inside the block each reserved track is a routing obstruction one minimum-width wire wide, and no signal wire,
+grid wire or via pad lies on it. In the LEF the reserved tracks are open, and every other M7 obstruction is cut
+back to one spacing from the edge of a minimum-width wire on them, so such a wire is clean against the
+abstract. M8
+and M9 are obstructed over the whole block except for the supply pins.
 
 Power
 -----
 
-VDD and VSS run as M9 straps north-south across the whole block, with M8 straps east-west and via stacks down
-to the M1 and M2 rails and to the macros' M4 supply pins. The top must feed both rails from its bump array on
-M9, at the 40 um pitch per rail that the IR check of the block assumes, the two rails offset by half a pitch.
-The block's static drop is held to 2.5% per rail of the supply at TT with the workload's activity and the
-specification's macro powers (2.0 mW per 256x128, 1.2 mW per 128x64, 0.5 mW for the 256x32). Because the
-drops of the levels add, the top must keep its own grid's drop to the bumps within the rest of its budget.
+The grid has M1 and M2 followpin rails, M8 straps east-west and M9 straps north-south. Single-cut via stacks
+join the rails and the macros' M4 supply pins to the M9 straps, and they land only on M7 tracks left to the
+block. Each stack on a macro pin is repeated three M7 tracks apart across the width that the pin shares with
+its strap. The supply pins ``VDD`` and ``VSS`` are the M9 straps, which run the full height of the die. The top
+connects on M9 only.
 
-Clocks, resets and test
------------------------
+.. list-table:: Straps (R12 layout)
+   :header-rows: 1
+   :widths: 8 12 10 16 54
 
-``clk_core`` (850 MHz) and ``clk_cfg`` (200 MHz) are asynchronous. Port timing is budgeted against the mean
-clock arrival at the block's port registers: 470 ps on the sample stream, 590 ps on the SCI port and 2.0 ns on
-the register port, each in and out. The top balances its clock to that arrival, which the timing models carry.
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each rail
+     - Positions
+   * - M9
+     - north-south
+     - 1.6 um
+     - 5.376 um
+     - VSS and VDD alternate 2.688 um apart (1.088 um gap). The first VSS strap is centred at x = 3.760 um and
+       the first VDD strap at 6.448 um, 43 VSS and 42 VDD straps in all
+   * - M8
+     - east-west
+     - 0.4 um
+     - 1.62 um
+     - Over every third VSS rail from y = 4.860 um, with a VDD strap 0.81 um above each. Straps break 0.2 um
+       short of a macro unless they line up with its supply pins
 
-Both resets are asynchronous inputs, each released through a two-stage synchronizer inside the block. The clocks
-must run during reset, and each reset must be held for at least four cycles of both clocks.
+The M9 pitch is 28 triplets of M7 tracks, so every strap keeps the same phase against the reserved tracks. The
+flow picks the phase of the M9 straps from the macro positions (``flow/pdn.tcl``), so the LEF of the
+delivered layout is the reference for their positions.
 
-``scan_en`` is 0 in functional operation. In scan shift both clocks run at 100 MHz from one tester source, and
-the 16 chains (``scan_in[k]`` to ``scan_out[k]``) are balanced within one flop. The ASAP7 scan flop has only an
-inverted output, so a chain may invert, and ``pscch_scan.txt`` gives each chain's polarity. The ``clk_cfg``
-flops close one chain behind a lockup latch. The eight flops of the reset synchronizers have an asynchronous
-reset, for which ASAP7 has no scan flop, and are not scanned.
+The IR check of the block feeds each rail from the modem's bumps above it, as ``scripts/power_sources.py``
+writes them into ``signoff/pscch.toml``. Each rail has a square array of 40 um pitch. A VDD bump sits on the
+die centre (115.992, 77.760 um) and the VSS array is offset by 20 um in x and in y. Each bump is a 16 um
+square pad that feeds every M9 strap of its rail passing under it, with one source point per strap width
+along the strap, and a pad that hangs over the die edge feeds only the part that lies on the die. On the R12
+die this gives 35 VDD pads (15 of them whole) and 24 VSS pads. A top whose bumps over the block sit elsewhere
+or at another pitch needs the block's drop checked again with its own array.
+
+The block's limit is a static drop of 2.5% of the supply per rail (17.5 mV at TT), with the workload's
+activity and the specification's macro powers added to the macros' Liberty power, counted from the pads to
+the cells. That is the block's share only. Whatever the top loses from its supply to the pads adds to it, so
+the chip's budget must hold both.
+
+.. list-table:: Static drop per rail at sign-off
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Grid and run
+     - VDD
+     - VSS
+   * - One stack per macro pin (R9, ``runs/r08_ir_drop.rst``)
+     - 2.91% (20.4 mV)
+     - 2.83% (19.8 mV)
+   * - Macro-pin stacks repeated (R11, ``runs/r11_ir_grid.rst``)
+     - 2.25% (15.8 mV), 90% of the limit
+     - 1.46% (10.2 mV), 58% of the limit
+   * - The same grid, released layout (R12 release run, ``runs/r12_closure.rst``)
+     - 2.25% (15.8 mV), 90% of the limit
+     - 1.46% (10.2 mV), 58% of the limit
+
+The worst point is the path bank ``u_decoder.u_bank_2`` on both grids. The figures rest on the macros'
+abstract views and the specification's macro powers, so they are conservative estimates.
+
+Clocks
+------
+
+``clk_core`` (850 MHz, 1,176 ps) and ``clk_cfg`` (200 MHz) are asynchronous to each other in functional
+operation, and each drives its own tree. The ``clk_cfg`` tree is far smaller, and a delay chain at its root
+brings its insertion delay up to that of ``clk_core``, because in scan shift both clocks come from one
+source.
+
+The port budgets count from the mean clock arrival at the registers on port paths, so that arrival is the
+block's insertion delay as the top sees it. The table gives the late arrival from each clock pin to those
+registers, with the functional constraints (a ``BUFx4_ASAP7_75t_R`` driver on the pin and the 5% late derate)
+and the parasitics of the layout. The spread is the skew among those registers.
+
+.. list-table:: Clock arrival at the port registers, in ps (R12 release run, ``scripts/clock_ports.tcl`` as run
+   by ``make closure-checks``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Earliest
+     - Latest
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 560
+     - 288.8
+     - 269.4
+     - 295.9
+     - 26.5
+   * - ``clk_cfg``
+     - SS
+     - 73
+     - 300.1
+     - 297.8
+     - 301.5
+     - 3.7
+   * - ``clk_core``
+     - FF
+     - 560
+     - 163.4
+     - 150.5
+     - 167.9
+     - 17.4
+   * - ``clk_cfg``
+     - FF
+     - 73
+     - 156.3
+     - 152.2
+     - 157.8
+     - 5.6
+
+The timing models carry the insertion delay in their clock-to-output and setup arcs (without the port driver),
+so a top timed with them sees it directly. To use the budgets below in full, the top's clock must reach the
+block's clock pin about one insertion delay ahead of its own registers at the interface.
+
+Port budgets
+------------
+
+An input budget is the part of the cycle that the top may spend from its launching edge to the pin, and an
+output budget the part it may spend from the pin to its capturing edge. Both count from the mean arrival
+above. Minimum delays are 0 on every port, so hold at the pins is checked with nothing added outside. Sign-off
+times every input with a ``BUFx4_ASAP7_75t_R`` driver. These budgets are set in ``constraints/`` and locked
+in ``signoff/pscch.limits.toml``.
+
+.. list-table:: Functional mode (``pscch_func.sdc``)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Output load
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tready``
+     - ``clk_core``
+     - 470 ps
+     - 470 ps
+     - 4 fF
+   * - ``sci_ready``, ``sci_valid``, ``sci_data``
+     - ``clk_core``
+     - 590 ps
+     - 590 ps
+     - 10 fF
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - 2,000 ps
+     - 2,000 ps
+     - 5 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 470 ps
+     - 470 ps
+     - 5 fF
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - ``clk_core``
+     - 470 ps, and at most 1,176 ps from the pin to the synchronizers
+     -
+     -
+   * - ``scan_en``
+     - held at 0
+     -
+     -
+     -
+
+.. list-table:: Scan shift mode (``pscch_shift.sdc``)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Output load
+   * - ``scan_en``, ``scan_in``, ``scan_out``, sample stream and SCI ports
+     - ``clk_core``, 10 ns
+     - 4,000 ps
+     - 4,000 ps
+     - 5 fF, ``sci_valid`` and ``sci_data`` 10 fF
+   * - Register port
+     - ``clk_cfg``, 10 ns
+     - 4,000 ps
+     - 4,000 ps
+     - 5 fF
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - held at 1
+     -
+     -
+     -
+
+In the functional mode the register port and the reset inputs are asynchronous. Each crossing between
+``clk_cfg`` and ``clk_core`` is bounded to one core period (1,176 ps) with the clock latency ignored and the
+hold check cut, and so is the path from each reset pin to its synchronizers.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each one passes a two-stage synchronizer in every domain that it
+reaches, which asserts at once and releases on the second rising edge of its clock. Every other flop takes the
+synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. The clocks must
+run during reset, and each reset must be held for at least four cycles of both clocks (20 ns at the
+functional frequencies). The two resets are independent, and either may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Synchronizers (clock)
+     - Asserted alone
+   * - ``rst_core_n``
+     - ``u_core_reset_sync`` and ``u_tready_reset_sync`` (``clk_core``), ``u_core_reset_cfg_sync``
+       (``clk_cfg``)
+     - Empties the front end, decoder and record queue, returns the registers to their reset values and drops
+       ``s_axis_tready`` and ``sci_valid``. ``s_axis_tready`` has its own synchronizer, so no beat is taken on
+       the reset edge. A register request in flight is not acknowledged, and the core performs it once after
+       its reset ends. The ``clk_cfg`` copy discards an acknowledge that was crossing when the reset came.
+   * - ``rst_cfg_n``
+     - ``u_cfg_reset_sync`` (``clk_cfg``)
+     - Returns the register-port handshake to idle and drops ``cfg_ack``. The core, its registers and a slot in
+       progress carry on. After the release the port waits for the core's acknowledge to fall before it takes
+       a new request, so a stale acknowledge is never returned.
+
+A request raised in the first ``clk_cfg`` cycle after either reset ends is taken normally, and it waits
+until the core's reset has ended.
+
+Scan
+----
+
+Scan is full apart from the eight flops of the four reset synchronizers, which have an asynchronous reset and
+no scan equivalent in ASAP7. The 11,864 scan flops form 16 chains, each from ``scan_in[k]`` to
+``scan_out[k]`` and stitched within its own stripe of the core, balanced within one flop. ``scan_en`` selects
+shift on every scan flop and also drives the test enable of every unit clock gate, so the gated clocks run
+while it is high. The top must hold ``scan_en`` at 0 in functional operation.
+
+In shift the tester drives ``clk_core`` and ``clk_cfg`` at 100 MHz from one source and keeps both resets
+released. ``scan_en`` is timed in the shift mode from its pin to every scan flop and clock-gate test enable,
+with the same 4 ns budget as ``scan_in``, because the tester switches it between shift and capture within one
+shift cycle. The shift mode also times the capture paths at the shift clock. The timing models cover the
+functional mode alone and have no arcs on ``scan_en``, so the top times test mode with the netlist, the
+parasitics and ``pscch_top_shift.sdc``.
+
+.. list-table:: Chains (R12 layout, ``pscch_scan.txt``)
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Chains
+     - Flops
+     - Polarity
+     - Notes
+   * - 0 to 7
+     - 742
+     - true
+     - Chain 7 holds the ``clk_core`` flops 1 to 661, then the lockup latch ``scan_lockup``, then the 81
+       ``clk_cfg`` flops 662 to 742, so ``scan_out[7]`` is launched on ``clk_cfg``
+   * - 8 to 15
+     - 741
+     - inverted
+     -
+
+The ASAP7 scan flop has only an inverted output, so each flop inverts the shift data, and a chain's polarity
+depends on its length and on the inverters that the layout put on its path. The test program must take the
+polarity of each chain from the scan view of the delivered layout. The lockup latch (``DLLx1_ASAP7_75t_R``)
+runs on ``clk_core`` and is open while ``clk_core`` is low. It passes the last ``clk_core`` flop's bit on half
+a cycle after that flop launched it, which keeps the shift from one tree into the other free of hold races.
+The scan view gives, for every chain, its ports, length, polarity, the clock of each run of flops, the lockup
+latch with its position, and the cells in shift order from ``scan_in`` to ``scan_out``.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout (after leakage recovery) into ``build/views``, and
+``make views-check`` compares the abstract with the final DEF and each timing model with the block at its
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``pscch_top.gds``
+     - Layout merged with the kit's cells. The SRAM macros are abstract in this kit and have no layout.
+   * - ``pscch_top.lef``
+     - Abstract with the pins, the supply straps as M9 pins, and obstructions on M1 to M9 with the reserved M7
+       tracks open
+   * - ``pscch_top_ss.lib``, ``pscch_top_ff.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF, each written in a session of its own
+       with its corner's libraries and without port drivers, so the top's own drivers apply
+   * - ``pscch_top_ss.spef``, ``pscch_top_ff.spef``
+     - Parasitics. The platform has one set of extraction rules, so SS and FF get the same extraction. The two
+       files are written in separate sessions and agree except for rounding (185 values differ, by at most
+       0.6%, in the views of the R10 layout).
+   * - ``pscch_top.v``
+     - Netlist, with taps, fill and decap left out
+   * - ``pscch_top_func.sdc``, ``pscch_top_shift.sdc``
+     - Constraints of each mode as sign-off reads them, with the port delays written against a port register's
+       clock pin so that they keep counting from the clock arrival
+   * - ``pscch_pin_order.txt``
+     - Every pin with its edge, index, layer and centre
+   * - ``pscch_scan.txt``
+     - Every chain with its ports, length, polarity, clocks, lockup latch and cells in shift order
+   * - ``pscch_vt_mix.txt``
+     - Standard cells by threshold voltage
+
+Note that every figure involving the SRAM macros rests on the kit's abstract views, which have a typical
+corner only. Their timing is derated by 10% at SS and FF in place of real corner views, the IR check adds the
+specification's macro powers (2.0 mW per 256x128, 1.2 mW per 128x64, 0.5 mW for the 256x32) to their Liberty
+power, and the GDS holds no layout for them. Timing through the macros, the drop at the path banks and the
+power of the block are therefore estimates until the macros have full views.

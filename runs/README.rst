@@ -122,6 +122,28 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      -
      - 68,810
 
+   * - R11
+     - 4ff8a3e (grid with repeated macro-pin stacks, scan_en free in shift)
+     - full sign-off, PASS, recorded
+     - +31.3 (sign-off)
+     - 0
+     - +16.0 (sign-off)
+     - 0
+     - 0
+     - 10,127
+     - 68,716
+   * - R12
+     - 999c1ab, clean checkouts (ECO hold margin of efa2874)
+     - release run, PASS; record run, PASS
+     - +31.3 (sign-off)
+     - 0
+     - +18.5 (sign-off)
+     - 0
+     - 0
+     - 10,136
+     - 68,866
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
-``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10).
+``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
+``r11_ir_grid.rst`` (R11's grid) and ``r12_closure.rst`` (R11, R12 and the release run).
