@@ -133,8 +133,8 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,127
      - 68,716
    * - R12
-     - 999c1ab, clean checkouts (ECO hold margin of efa2874)
-     - release run, PASS; record run, PASS
+     - 999c1ab and 4f2c014, clean checkouts (ECO hold margin of efa2874)
+     - release runs, PASS (4f2c014: 30 checks, lock compared); record run, PASS
      - +31.3 (sign-off)
      - 0
      - +18.5 (sign-off)

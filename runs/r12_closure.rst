@@ -5,7 +5,8 @@ R11 is the whole flow rebuilt with the grid of ``runs/r11_ir_grid.rst``, the shi
 left free, and the ECO on the routed layout's own extraction. Its full sign-off passed and wrote
 ``runs/signoff.csv`` (``make signoff SIGNOFF_FLAGS=--record``). R12 adds the ECO's hold margin (efa2874). Its
 release run rebuilt everything from a clean checkout of 999c1ab, whose sources and scripts are those of
-efa2874, and ran ``make signoff SIGNOFF_FLAGS=--release``.
+efa2874, and ran ``make signoff SIGNOFF_FLAGS=--release``. Once R12's figures were recorded, the release run
+was repeated on a clean checkout of 4f2c014, the release commit.
 
 .. code-block:: text
 
@@ -15,6 +16,8 @@ efa2874, and ran ``make signoff SIGNOFF_FLAGS=--release``.
                 figures: setup_slack_ns=0.031261 hold_slack_ns=0.018526 power_mw=49.265 die_area_um2=36078
                          cell_area_um2=10136 wire_length_um=4.1583e+05 synth_cells=59543
    R12 record   SIGNOFF PASS pscch: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   R12 release  SIGNOFF PASS pscch: 30 passed; not applicable: frozen, antenna, levels, faults
+   (4f2c014)    figures equal to runs/signoff.csv
 
 Items closed, by cause
 ----------------------
@@ -106,8 +109,23 @@ The project's own checks that ``make signoff`` runs passed on the same layout: t
 check (utilization 52.98%, keep-outs, pin sides, macro orientation, the 16 chains of 741 and 742 flops, the
 routing layers and the 1,209 reserved M7 tracks), the routing-layer check of the final DEF, the four-state
 reset check on RTL and netlist, the scan shift simulation through all 16 chains, the clock-port report, the
-Vt mix, the views and their checks, the planted view and layer faults (each caught), and the equivalence
-proof of the final netlist with the RTL (``EQUIVALENT (exit 0)``).
+Vt mix, the views and their checks, the planted layer faults (each caught), and the equivalence proof of the
+final netlist with the RTL (``EQUIVALENT (exit 0)``).
+
+The release run of 4f2c014
+--------------------------
+
+A clean checkout of 4f2c014 (R12's record and these release records on top of 999c1ab) inside the project's
+workspace, where the locked limits are compared, ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
+30 checks passed, ``lock`` among them, with nothing pending and every recorded figure equal to
+``runs/signoff.csv`` (``signoff/r12_report_excerpt.txt``). Its final DEF is byte for byte the DEF of the run of
+999c1ab, and the layout picture ``doc/layout.png`` (``scripts/layout_picture.tcl`` at 0.375 um a pixel) is
+identical from either. The project's checks passed again as above, and ``make views-faults`` on that build
+caught every bad view: four broken abstracts (a reserved track closed, a pin shape moved, a pin missing, the
+size changed), a layout with metal on a reserved track, an SS model with the port driver counted in, and the SS
+model handed over as the FF one. A second draw of the DRC windows (``signoff run --only drc --seed 2``) on the
+same layout ran 77 other windows and found no violation. A rehearsal of CI (``.ci/run`` in a clean checkout of
+4f2c014 with an empty HOME) passed in 7 min 20 s.
 
 .. list-table:: R12 release run, figures
    :header-rows: 1

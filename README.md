@@ -15,13 +15,13 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Ru
 
 ## Targets and results
 
-**The design is signed off.** The release run of R12 rebuilt the layout from a clean checkout of 999c1ab and
+**The design is signed off.** The release run of R12 rebuilt the layout from a clean checkout of 4f2c014 and
 ran `make signoff SIGNOFF_FLAGS=--release` (`signoff run signoff/pscch.toml --release`): SIGNOFF PASS for
-`pscch`, 29 checks passed, in both modes (`func`, `shift`) at SS, TT and FF, with nothing pending and its figures
-within the record's bounds, and every project check of the layout that `make signoff` runs passed. The figures
-below come from that run. An excerpt of its report is in
-[signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt); `runs/signoff.csv` holds R12's figures,
-written by a second clean build of the same commit with `--record` (`runs/r12_closure.rst`).
+`pscch`, 30 checks passed with the locked limits compared, in both modes (`func`, `shift`) at SS, TT and FF,
+with nothing pending and every figure equal to `runs/signoff.csv`, and every project check of the layout that
+`make signoff` runs passed. The figures below come from that run. An excerpt of its report is in
+[signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt), and the run is recorded in
+[runs/r12_closure.rst](runs/r12_closure.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,8 +60,8 @@ and the equivalence proof of the final netlist with the RTL.
 Open: none of the specification's targets. What the sign-off leaves out, and says so in its report: its DRC
 deck ran on 77 of the die's 384 windows (the draw of the run), the kit has no LVS deck, so the GDS's metal was
 traced to the cells' pins with no device extracted, SS and FF are extracted with one set of RC rules, and the
-SRAMs' timing and power come from typical, abstract views. In a checkout outside the project's workspace there
-are no locked limits to compare, so `lock` reads N/A there; `signoff lock` in the workspace passes.
+SRAMs' timing and power come from typical, abstract views. A second draw of DRC windows (`--seed 2`) on the
+same layout also found no violation.
 
 Noted: sign-off's `rtl` check proves 11,538 of 11,889 registers and leaves 351 compare points in restructured
 arithmetic (multipliers, correlators, the decoder's bank write data) to 64 random runs. Those registers are
