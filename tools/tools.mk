@@ -29,6 +29,9 @@ SIMULATE = poppy sim --threads $(THREADS) --seed 1 --timescale $(BENCH_TIMESCALE
 # Synthesis
 SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(TOP) $(RTL_FILES)
 
+# An ECO's gate module: $(call SYNTHESIZE_ECO,NETLIST,SDC,TOP,FILES,LOG)
+SYNTHESIZE_ECO = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
 # Layout flow, one stage at a time
 LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
