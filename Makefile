@@ -188,9 +188,13 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_recovery
 VIEWS := $(BUILD)/views
 VIEW_SOURCE := $(LEAKAGE_RESULTS)
 VIEW_WORK = $(VIEWS)/work
-.PHONY: views
+.PHONY: views views-layout
 
-views: $(VIEW_SOURCE)/6_final.gds
+views:
+	$(MAKE) --no-print-directory views-layout
+	$(MAKE) --no-print-directory views-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
+
+views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEW_WORK)
 	$(call WRITE_HANDOFF,$(VIEW_SOURCE)/6_final.odb,$(SLOW_LIBS),$(VIEWS),CORNER=SS VIEWS_WITHOUT_DRIVERS=1,$(VIEW_WORK)/ss.log)
@@ -209,9 +213,13 @@ views: $(VIEW_SOURCE)/6_final.gds
 # block at its corner, one session a corner
 VIEW_TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CHECK_ABSTRACT = python3 scripts/check_abstract.py $(1) $(2) --tech-lef $(VIEW_TECH_LEF)
-.PHONY: views-check views-faults
+.PHONY: views-check views-check-layout views-faults
 
 views-check:
+	$(MAKE) --no-print-directory views-check-layout
+	$(MAKE) --no-print-directory views-check-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
+
+views-check-layout:
 	mkdir -p $(VIEW_WORK)
 	$(call CHECK_ABSTRACT,$(VIEWS)/pscch_top.lef,$(VIEW_SOURCE)/6_final.def)
 	$(call CHECK_TIMING_MODEL,$(VIEW_SOURCE)/6_final.odb,$(VIEWS)/pscch_top_ss.spef,$(SLOW_LIBS),$(VIEWS)/pscch_top_ss.lib,SS,$(VIEW_WORK)/check_ss.log)
@@ -305,14 +313,99 @@ equivalence-final: $(LEAKAGE_RESULTS)/6_final.gds
 	mkdir -p $(EQ_FINAL_DIR)/ref $(EQ_FINAL_DIR)/net $(EQ_FINAL_DIR)/hints
 	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(EQ_FINAL_DIR)
 
+EQ_LAYOUT ?= $(LEAKAGE_RESULTS)/6_final.odb
+
 equivalence-final-run:
 	$(EQ_REFERENCE)
-	$(call EQ_NETLIST,$(LEAKAGE_RESULTS)/6_final.odb)
+	$(call EQ_NETLIST,$(EQ_LAYOUT))
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/hints/
 	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	$(EQ_GOLDEN_X) >> $(EQ_DIR)/job.yaml
 	$(EQUIVALENCE) || { tail -n 20 $(EQ_LOG); exit 1; }
 	tail -n 3 $(EQ_LOG)
+
+# ECO 1: the released sources with the patches of eco/eco1/ applied, in a copy of their own
+ECO1 := eco1
+ECO1_DIR := $(BUILD)/$(ECO1)
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_PATCHES := eco/$(ECO1)/series $(wildcard eco/$(ECO1)/*.patch)
+ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_SRC)/design.json
+
+$(KEYS)/eco1_src.key: FORCE
+	$(call content_key,design.json $(RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) scripts/eco_copy.py,$(ECO1))
+
+$(ECO1_SRC)/design.json: $(KEYS)/eco1_src.key
+	python3 scripts/eco_copy.py eco/$(ECO1) $(ECO1_SRC)
+
+# The patched RTL, synthesized as the released RTL was
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(KEYS)/eco1_synth.key: $(ECO1_SRC)/design.json FORCE
+	$(call content_key,$(ECO1_SRC)/design.json $(ECO1_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIZE))
+
+$(ECO1_SYNTH_NETLIST): SYNTH_DIR := $(ECO1_SYNTH_DIR)
+$(ECO1_SYNTH_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
+$(ECO1_SYNTH_NETLIST): $(KEYS)/eco1_synth.key
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# The ECO's gates: the bit-84 next state of the patched queue as a module of its own, synthesized
+# with the released layout's arrivals, and its ports joined to the released registers
+ECO1_GATE_MODULE := pscch_eco1_end_of_slot_next
+ECO1_GATES := $(ECO1_DIR)/gates/$(ECO1_GATE_MODULE).v
+ECO1_CONES := $(ECO1_DIR)/gates/gates.txt
+ECO1_RESULTS := $(FLOW_DIR)/results/asap7/pscch/$(ECO1)
+.PHONY: eco1
+
+$(ECO1_GATES): eco/$(ECO1)/$(ECO1_GATE_MODULE).sv eco/$(ECO1)/end_of_slot_next.sdc tools/synth_eco.tcl
+	mkdir -p $(dir $@)
+	$(call SYNTHESIZE_ECO,$@,eco/$(ECO1)/end_of_slot_next.sdc,$(ECO1_GATE_MODULE),eco/$(ECO1)/$(ECO1_GATE_MODULE).sv,$(dir $@)synth.log)
+
+$(ECO1_CONES): $(ECO1_GATES) eco/$(ECO1)/ports.txt scripts/eco_cone.py scripts/scan_chains.py
+	python3 scripts/eco_cone.py $(ECO1_GATES) --lef-dir $(KIT_LEF) --ports eco/$(ECO1)/ports.txt --out $@
+
+# The ECO on the released layout, as its own flow variant
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(KEYS)/eco1.key: $(LEAKAGE_RESULTS)/6_final.gds $(ECO1_CONES) FORCE
+	$(call content_key,$(LEAKAGE_RESULTS)/6_final.odb $(LEAKAGE_RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_final.spef $(ECO1_CONES) eco/$(ECO1)/layout.tcl $(FLOW_FILES),$(LAYOUT_FLOW))
+
+$(ECO1_RESULTS)/6_final.gds: $(KEYS)/eco1.key
+	rm -rf $(ECO1_RESULTS)
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO1) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO1)/layout.tcl RUN_LOG_NAME_STEM=9_eco1 \
+	  ECO1_SOURCE_ODB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb ECO1_SOURCE_SDC=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.sdc \
+	  ECO1_SPEF=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.spef ECO1_CONES=$(CURDIR)/$(ECO1_CONES)
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO1) do-6_report do-gds
+
+# The project's own checks of the ECO's layout: floorplan and scan chains on the final DEF, Vt mix,
+# routing layers and the M7 tracks, clock arrival at the port registers, the four-state reset check of
+# the patched RTL and of the ECO's netlist, equivalence of that netlist with the patched RTL, and the
+# scan shift simulation, whose chain report must equal the released one in views/
+ECO1_VIEWS := $(BUILD)/views_$(ECO1)
+ECO1_EQ_DIR = $(realpath $(BUILD))/flow/equivalence_$(ECO1)
+ECO1_SCAN_DIR := $(VSCRIPTS)/scan_$(ECO1)
+.PHONY: eco1-checks
+
+eco1-checks: $(ECO1_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py $(ECO1_RESULTS)/6_final.def --config flow/config.mk --routed
+	python3 scripts/vt_mix.py $(ECO1_RESULTS)/6_final.def
+	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO1_RESULTS)/6_final.def
+	for corner in SS FF; do $(call CLOCK_PORTS,$(ECO1_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(ECO1_RESULTS)/6_final.spef); done
+	$(MAKE) --no-print-directory xprop-rtl SIM_RTL="$(ECO1_RTL_FILES)" VSCRIPTS=$(VSCRIPTS)/$(ECO1)
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO1_RESULTS)/6_final.v VSCRIPTS=$(VSCRIPTS)/$(ECO1) CELL_MODELS=$(CELL_MODELS)
+	rm -rf $(ECO1_EQ_DIR)
+	mkdir -p $(ECO1_EQ_DIR)/ref $(ECO1_EQ_DIR)/net $(ECO1_EQ_DIR)/hints
+	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(ECO1_EQ_DIR) EQ_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
+	  RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_DIR=$(ECO1_SYNTH_DIR)
+	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO1_RESULTS)/6_final.def SCAN_DIR=$(ECO1_SCAN_DIR)
+	cmp views/pscch_scan.txt $(ECO1_SCAN_DIR)/chains.txt
+	@echo "the ECO's scan chains equal the released ones (views/pscch_scan.txt)"
 
 # Model tests
 model-tests:
@@ -360,7 +453,11 @@ signoff: closure-checks floorplan-check xprop views
 	$(MAKE) layer-faults
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
-	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	signoff run -j $(THREADS) signoff/pscch_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 versions:
 	$(TOOL_VERSIONS)

@@ -208,6 +208,8 @@ def read_config(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF (detailed placement or later)")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is a final one, which no longer carries the M7 obstructions")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
@@ -329,25 +331,27 @@ def main():
     lengths = []
     broken = []
     def next_in_chain(net, k):
-        """What the shift data reaches from a net, through buffers that repair may have added."""
-        frontier = [net]
+        """What the shift data reaches from a net, through buffers and inverter pairs that repair may have added."""
+        frontier = [(net, False)]
         for _ in range(6):
             following = []
-            for current in frontier:
+            for current, inverted in frontier:
                 connections = design["nets"].get(current, [])
-                if ("PIN", f"scan_out[{k}]") in connections:
+                if ("PIN", f"scan_out[{k}]") in connections and not inverted:
                     return "end", None
                 for inst, pin in connections:
                     if inst == "PIN":
                         continue
                     master = design["components"][inst]["master"]
-                    if pin == "SI" and inst in scan_flops:
+                    if pin == "SI" and inst in scan_flops and not inverted:
                         return "flop", inst
-                    if pin == "D" and master.startswith("DLL"):
+                    if pin == "D" and master.startswith("DLL") and not inverted:
                         return "latch", inst
                     if pin == "A" and master.startswith(("BUF", "HB")):
-                        following.append(net_of_pin.get((inst, "Y")))
-            frontier = [item for item in following if item]
+                        following.append((net_of_pin.get((inst, "Y")), inverted))
+                    if pin == "A" and master.startswith("INV"):
+                        following.append((net_of_pin.get((inst, "Y")), not inverted))
+            frontier = [item for item in following if item[0]]
         return None, None
 
     for k in range(CHAINS):
@@ -389,9 +393,13 @@ def main():
     obstructions = [box for kind, box in design["blockages"] if kind == "M7"]
     full_height = {(box[0] + box[2]) // 2 for box in obstructions if box[1] <= die_y0 and box[3] >= die_y1}
     missing = [x for x in reserved if x not in full_height]
-    check(not missing and len(obstructions) == len(reserved),
-          f"every third M7 track reserved over the die ({len(reserved)} tracks, {len(obstructions)} "
-          f"obstructions, {len(missing)} missing)")
+    if arguments.routed:
+        print(f"SKIP every third M7 track reserved over the die ({len(reserved)} tracks): a final DEF carries no "
+              f"routing obstructions, so check_routing_layers.py holds those tracks free of metal instead")
+    else:
+        check(not missing and len(obstructions) == len(reserved),
+              f"every third M7 track reserved over the die ({len(reserved)} tracks, {len(obstructions)} "
+              f"obstructions, {len(missing)} missing)")
     half = {x: (x - step // 4, x + step // 4) for x in reserved}
     touching = 0
     for layer, width, coordinates, via in design["special"]:
