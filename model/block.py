@@ -1,5 +1,6 @@
 """Whole-block model: registers, slot arming, intake, LLR buffer, decoding and SCI records."""
 
+import argparse
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -31,6 +32,15 @@ ID_VALUE = 0x50534343
 CARRIER_CFG_RESET = 0x11A
 TIMEOUT_RESET = 200000
 LLR_GAIN_RESET = 64
+
+# Releases of the record format: from 1.1 bit 84 flags the last record of a slot
+RELEASES = ("1.0", "1.1")
+
+
+def end_of_slot_flag(release):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}; known: {', '.join(RELEASES)}")
+    return release != "1.0"
 
 
 def carrier_address(carrier, offset):
@@ -111,7 +121,8 @@ class SlotResult:
 
 
 class Block:
-    def __init__(self):
+    def __init__(self, end_of_slot_flag=False):
+        self.end_of_slot_flag = end_of_slot_flag
         self.reset()
 
     def reset(self):
@@ -184,11 +195,14 @@ class Block:
 
         result = SlotResult(slot=arm.slot, mask=arm.mask, done_order=list(self.intake.done_order),
                             timed_out=self.intake.timed_out)
+        remaining = sum(arm.carriers[c].work.subchannels for c in self.intake.done_order)
         for c in self.intake.done_order:
             self.write_carrier(c)
             mask = self.intake.incomplete_mask(c)
             for sub in range(arm.carriers[c].work.subchannels):
-                result.candidates.append(self.decode(c, sub, bool((mask >> sub) & 1)))
+                remaining -= 1
+                last = self.end_of_slot_flag and remaining == 0
+                result.candidates.append(self.decode(c, sub, bool((mask >> sub) & 1), end_of_slot=last))
         result.drops = self.drop_delta(before)
         return result
 
@@ -220,7 +234,7 @@ class Block:
 
     # Decoding and records
 
-    def decode(self, c, sub, incomplete):
+    def decode(self, c, sub, incomplete, end_of_slot=False):
         arm = self.working
         setting = arm.carriers[c]
         llrs = self.candidate_llrs(c, sub)
@@ -229,7 +243,7 @@ class Block:
         record = sci.record(choice["payload"], setting.widths, carrier=c, subchannel=sub, slot=arm.slot,
                             crc_ok=choice["crc_ok"], incomplete=incomplete,
                             three_sym=setting.work.three_sym, list_rank=choice["list_rank"],
-                            pm=choice["pm"], sequence=self.sequence)
+                            pm=choice["pm"], sequence=self.sequence, end_of_slot=end_of_slot)
         self.sequence = (self.sequence + 1) % 256
         return Candidate(carrier=c, subchannel=sub, incomplete=incomplete, llrs=llrs, choice=choice,
                          record=record)
@@ -246,9 +260,9 @@ def read_hex(path):
     return values
 
 
-def run_case(folder):
+def run_case(folder, release="1.0"):
     """Replay a tests/cases/<case> folder; returns the SlotResult of every slot."""
-    model = Block()
+    model = Block(end_of_slot_flag=end_of_slot_flag(release))
     results = []
     index = 0
     while (folder / f"slot{index}_cfg.hex").exists():
@@ -261,11 +275,14 @@ def run_case(folder):
 
 
 def main():
-    """python3 -m model.block tests/cases/<case> ... compares the folders with the model."""
+    """python3 -m model.block [--release 1.1] tests/cases/<case> ... compares the folders with the model."""
+    parser = argparse.ArgumentParser(description="Compare case folders with the block model.")
+    parser.add_argument("--release", choices=RELEASES, default="1.0", help="record format of the vectors")
+    parser.add_argument("folders", nargs="+", type=Path)
+    args = parser.parse_args()
     mismatches = 0
-    for name in sys.argv[1:]:
-        folder = Path(name)
-        for index, result in enumerate(run_case(folder)):
+    for folder in args.folders:
+        for index, result in enumerate(run_case(folder, args.release)):
             expected = read_hex(folder / f"slot{index}_records.hex")
             drops = read_hex(folder / f"slot{index}_drops.hex")
             if drops != [result.drops[r] for r in DROP_REASONS]:
@@ -278,7 +295,7 @@ def main():
                 print(f"{folder.name} slot {index} record {n}: {word:024x} {'ok ' if same else 'DIFF'} "
                       f"carrier {fields['carrier']} sub {fields['subchannel']} crc_ok {fields['crc_ok']} "
                       f"incomplete {fields['incomplete']} rank {fields['list_rank']} pm {fields['pm']} "
-                      f"seq {fields['sequence']}")
+                      f"seq {fields['sequence']} end {fields['end_of_slot']}")
             if len(expected) != len(result.records):
                 mismatches += 1
                 print(f"{folder.name} slot {index}: {len(result.records)} records, file has {len(expected)}")

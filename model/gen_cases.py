@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Write the testbench vectors of tests/cases/ from the transmitter and the block model."""
 
+import argparse
+import difflib
 import random
 import sys
+import tempfile
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
@@ -13,6 +16,7 @@ from model import block, channel, sci
 from model.intake import DROP_REASONS, Beat
 
 REPO = Path(__file__).resolve().parent.parent
+COMMITTED = REPO / "tests" / "cases"
 SEED = 20261220
 CLEAN_SNR_DB = 8.0
 
@@ -256,10 +260,10 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def build_case(name, out_dir):
+def build_case(name, out_dir, release="1.0"):
     rng = random.Random(f"{SEED}-{name}")
     slots = CASES[name](rng)
-    model = block.Block()
+    model = block.Block(end_of_slot_flag=block.end_of_slot_flag(release))
     case_dir = out_dir / name
     case_dir.mkdir(parents=True, exist_ok=True)
     summary = []
@@ -295,11 +299,51 @@ def build_case(name, out_dir):
           f"({clean} complete, uncorrupted candidates at {CLEAN_SNR_DB:.0f} dB or more)")
 
 
+# Vectors of a later release, as a patch to the committed ones
+
+def patch_command(release, patch):
+    return f"python3 model/gen_cases.py --release {release} --patch {patch}"
+
+
+def cases_patch(release, work_dir, patch):
+    """Text of the patch that turns the committed vectors into those of the release."""
+    lines = [f"Vectors of release {release}, as a patch to the committed tests/cases.\n",
+             f"Written by `{patch_command(release, patch)}`; do not edit by hand.\n", "\n"]
+    for name in CASES:
+        build_case(name, work_dir, release)
+        for path in sorted((work_dir / name).iterdir()):
+            committed = COMMITTED / name / path.name
+            if not committed.exists():
+                raise SystemExit(f"{committed} is not committed; a patch of this kind only changes files")
+            relative = f"tests/cases/{name}/{path.name}"
+            lines += difflib.unified_diff(committed.read_text().splitlines(keepends=True),
+                                          path.read_text().splitlines(keepends=True),
+                                          f"a/{relative}", f"b/{relative}")
+    return "".join(lines)
+
+
 def main():
-    out_dir = Path(sys.argv[1]) if len(sys.argv) > 1 else REPO / "tests" / "cases"
-    names = sys.argv[2:] or list(CASES)
-    for name in names:
-        build_case(name, out_dir)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", nargs="?", type=Path, default=COMMITTED, help="folder of the case folders")
+    parser.add_argument("names", nargs="*", help=f"cases to write, of {', '.join(CASES)} (default: all)")
+    parser.add_argument("--release", choices=block.RELEASES, default="1.0", help="record format")
+    parser.add_argument("--patch", type=Path,
+                        help="write the release's vectors as a patch to the committed ones instead, to this file "
+                             "(relative to the project's root)")
+    args = parser.parse_args()
+    unknown = sorted(set(args.names) - set(CASES))
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(unknown)}")
+
+    if args.patch:
+        with tempfile.TemporaryDirectory() as work:
+            text = cases_patch(args.release, Path(work), args.patch.as_posix())
+        (REPO / args.patch).write_text(text)
+        print(f"wrote {args.patch}")
+        return
+
+    for name in args.names or list(CASES):
+        build_case(name, args.out, args.release)
 
 
 if __name__ == "__main__":

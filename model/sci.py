@@ -29,6 +29,7 @@ LIST_RANK_LSB = 58
 PM_LSB = 60
 A_LSB = 70
 SEQUENCE_LSB = 76
+END_OF_SLOT_BIT = 84
 
 SCI_RESET = 0x9A99
 
@@ -75,8 +76,8 @@ def payload_from_fields(values, widths):
 
 
 def record(payload, widths, carrier, subchannel, slot, crc_ok, incomplete, three_sym, list_rank, pm,
-           sequence):
-    """The 96-bit record of one candidate."""
+           sequence, end_of_slot=False):
+    """The 96-bit record of one candidate; end_of_slot is bit 84, which release 1.0 leaves at zero."""
     word = 0
     for value, lsb in zip(fields_from_payload(payload, widths), FIELD_LSB):
         word |= value << lsb
@@ -90,6 +91,7 @@ def record(payload, widths, carrier, subchannel, slot, crc_ok, incomplete, three
     word |= (pm & 0x3FF) << PM_LSB
     word |= (sum(widths) & 0x3F) << A_LSB
     word |= (sequence & 0xFF) << SEQUENCE_LSB
+    word |= int(bool(end_of_slot)) << END_OF_SLOT_BIT
     return word
 
 
@@ -107,6 +109,7 @@ def unpack_record(word):
         pm=(word >> PM_LSB) & 0x3FF,
         a_len=(word >> A_LSB) & 0x3F,
         sequence=(word >> SEQUENCE_LSB) & 0xFF,
-        upper=word >> 84,
+        end_of_slot=(word >> END_OF_SLOT_BIT) & 1,
+        upper=word >> (END_OF_SLOT_BIT + 1),
     )
     return fields

@@ -3,6 +3,8 @@
 import random
 from pathlib import Path
 
+import pytest
+
 from model import block, channel, polar, sci
 from model.gen_cases import build_case
 from model.intake import Beat
@@ -81,3 +83,64 @@ def test_small_case_is_current(tmp_path):
     committed = Path(__file__).resolve().parents[2] / "tests" / "cases" / "small"
     for path in sorted((tmp_path / "small").iterdir()):
         assert path.read_text() == (committed / path.name).read_text(), path.name
+
+
+# End-of-slot flag
+
+def two_carrier_slot(rng, release):
+    """Carriers 0 (S 2) and 2 (S 1), written 2 first; the records of one slot and the next."""
+    model = block.Block(end_of_slot_flag=block.end_of_slot_flag(release))
+    model.write(block.carrier_address(0, block.CARRIER_CFG), block.carrier_cfg(2, False, 1))
+    model.write(block.carrier_address(2, block.CARRIER_CFG), block.carrier_cfg(1, False, 1))
+    model.write(block.ARM, block.arm_value(6, 0b0101))
+    _, beats_0 = slot_beats(rng, 0, 6, 1, 2, False, 0, 44)
+    _, beats_2 = slot_beats(rng, 2, 6, 1, 1, False, 0, 44)
+    first = model.run_slot(beats_2 + beats_0)
+    model.write(block.ARM, block.arm_value(7, 0b0100))
+    _, beats_2 = slot_beats(rng, 2, 7, 1, 1, False, 0, 44)
+    second = model.run_slot(beats_2)
+    return first, second
+
+
+def test_release_names():
+    assert not block.end_of_slot_flag("1.0")
+    assert block.end_of_slot_flag("1.1")
+    with pytest.raises(ValueError):
+        block.end_of_slot_flag("2.0")
+    assert not block.Block().end_of_slot_flag
+
+
+def test_flag_marks_the_last_record_of_each_slot():
+    released = two_carrier_slot(random.Random(72), "1.0")
+    flagged = two_carrier_slot(random.Random(72), "1.1")
+    assert released[0].done_order == [2, 0]
+    for old, new in zip(released, flagged):
+        assert len(new.records) == len(old.records) > 0
+        assert [sci.unpack_record(w)["end_of_slot"] for w in old.records] == [0] * len(old.records)
+        assert [sci.unpack_record(w)["end_of_slot"] for w in new.records] == [0] * (len(new.records) - 1) + [1]
+        assert new.records[:-1] == old.records[:-1]
+        assert new.records[-1] == old.records[-1] | (1 << sci.END_OF_SLOT_BIT)
+    last = sci.unpack_record(flagged[0].records[-1])
+    assert (last["carrier"], last["subchannel"], last["sequence"]) == (0, 1, 2)
+    assert sci.unpack_record(flagged[1].records[0])["sequence"] == 3
+
+
+def test_timeout_flags_the_last_carrier_in_carrier_order():
+    rng = random.Random(73)
+    model = block.Block(end_of_slot_flag=True)
+    for c in (1, 3):
+        model.write(block.carrier_address(c, block.CARRIER_CFG), block.carrier_cfg(2, True, 1))
+    model.write(block.ARM, block.arm_value(9, 0b1010))
+    _, beats = slot_beats(rng, 3, 9, 1, 2, True, 0, 44)
+    result = model.run_slot(beats[:300])
+    assert result.timed_out and result.done_order == [1, 3]
+    fields = [sci.unpack_record(w) for w in result.records]
+    assert [(f["carrier"], f["subchannel"]) for f in fields] == [(1, 0), (1, 1), (3, 0), (3, 1)]
+    assert [f["end_of_slot"] for f in fields] == [0, 0, 0, 1]
+    assert all(f["incomplete"] for f in fields)
+
+
+def test_zero_mask_arm_gives_no_flag():
+    model = block.Block(end_of_slot_flag=True)
+    model.write(block.ARM, block.arm_value(4, 0))
+    assert model.run_slot([Beat(0, 1, k) for k in range(4)]).records == []

@@ -44,3 +44,14 @@ def test_short_fields_are_right_aligned():
     payload = [1] * sum(widths)
     fields = sci.unpack_record(sci.record(payload, widths, 0, 0, 0, True, False, True, 0, 0, 0))
     assert fields["frequency"] == 0b111 and fields["reserved"] == 0b11
+
+
+def test_end_of_slot_is_bit_84():
+    widths = sci.field_widths(sci.SCI_RESET)
+    payload = [1] * sum(widths)
+    plain = sci.record(payload, widths, 3, 9, 31, True, True, True, 3, 1023, 255)
+    flagged = sci.record(payload, widths, 3, 9, 31, True, True, True, 3, 1023, 255, end_of_slot=True)
+    assert flagged == plain | (1 << 84)
+    assert sci.unpack_record(plain)["end_of_slot"] == 0
+    fields = sci.unpack_record(flagged)
+    assert fields["end_of_slot"] == 1 and fields["upper"] == 0 and fields["sequence"] == 255
