@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
 through it. A second reading of the plan and the requirements added the cases R15 to R19, and the first full
-sign-off added R20 and R21. Each row gives the
+sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
@@ -157,3 +157,36 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        starts construction only after the last record of a slot, and the decoder unit bench starts one in the
        middle of a decode. 99 changes a lane whose result every stage drops, so no sequence can expose it.
      - ``backpressure``; front-end and decoder unit benches; sign-off ``mutants`` (``runs/r12_closure.rst``)
+   * - E1
+     - A flag derived at the queue head from the accepted-record count alone fails when ``sci_ready`` stays
+       low until both records of a slot with S = 2 are queued: the count trails the port by one cycle, so the
+       last record leaves unflagged, or, stalled, its flag rises while ``sci_valid`` is high. Using
+       ``sci_ready`` instead gives a path from port to port that misses by 39 ps before any cell.
+     - serious
+     - The flag is worked out at the push from registers (records accepted, the acceptance in flight and the
+       queue level, plus one, against the expected count) and carried with the record.
+     - ECO testbench: bit 84 checked on every record of every run against the model's vectors and the bench's
+       own rule, the ``end_of_slot_stable`` check while ``sci_valid`` is high and ``sci_ready`` low, and the
+       runs ``end_of_slot`` and ``end_of_slot_reset`` (stalls before, on and after the last push)
+   * - E2
+     - The plan removed "the tie that drives ``sci_data[84]``", but 1.0 keeps every register: bit 84 of each of
+       the four queue entries is a scan flop on chain 15 with a clock-to-output arc. Four new flops on the two
+       shortest chains would give 743 against 741 flops and break the balance.
+     - serious
+     - The ECO re-drives the D logic of the four existing bit-84 registers and adds no flop.
+     - Frozen check of ``pscch_eco1`` (``clock_tree``, ``pins``, ``pin_order``, ``outline``, ``placement``);
+       the scan flops and chains of 1.1 equal to 1.0's (``make eco1-checks``), and the scan shift simulation
+       through all 16 chains of the ECO layout
+   * - E3
+     - Removing a cell (a tie, or replaced D gates) fails the frozen check's placement item, and a shared tie
+       net also feeds scan outputs, unused macro inputs and synchronizer first stages.
+     - minor
+     - Only add and rewire. The released drivers of the four D pins stay placed without a load.
+     - Frozen check (``cells_removed`` = 0); sign-off ``structure``; ``equiv`` against the resynthesized
+       patched RTL and the equivalence proof of the ECO netlist with the patched RTL (``make eco1-checks``)
+   * - E4
+     - With new flops, chains 6 and 7 next to the sequencer hold 742 flops already, and each added ASAP7 scan
+       flop flips its chain's polarity, so the scan view and test program would change.
+     - minor
+     - No new flop (E2).
+     - Scan report of 1.1 compared with 1.0's in ``make eco1-checks``; ``views/eco1/pscch_scan.txt``

@@ -382,3 +382,111 @@ corner only. Their timing is derated by 10% at SS and FF in place of real corner
 specification's macro powers (2.0 mW per 256x128, 1.2 mW per 128x64, 0.5 mW for the 256x32) to their Liberty
 power, and the GDS holds no layout for them. Timing through the macros, the drop at the path banks and the
 power of the block are therefore estimates until the macros have full views.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the end-of-slot flag in bit 84 of ``sci_data`` (``doc/interface.rst``,
+SCI records; ``doc/plan.rst``, ECO 1). The ECO added 67 cells next to the output queue and on the way from the
+sequencer, moved the D pins of the queue's four bit-84 registers onto them and rerouted only the nets that it
+touched (``runs/r13_eco1.rst``). The top takes the 1.1 views from ``views/eco1/`` and ``build/views_eco1/``.
+
+What stays as in 1.0: the outline, every pin with its shape, layer and order (``pscch_pin_order.txt`` is
+identical), the supply pins and the grid, the 1,209 reserved M7 tracks, the clock tree and the scan chains
+(``pscch_scan.txt`` differs only in the cell count of its first line). The power hookup is therefore the same,
+and the top's floorplan, pin assignment and M7 routing need no change. The LEF's size, pins and open M7
+tracks are unchanged. Its obstructions differ inside the block, on M3 to M7 where the new nets run and on the
+implant layers where the new cells sit, and the abstract check passes on it as on 1.0's.
+
+The record's bit 84 now carries the flag, launched by the head entry's register as the other bits are, so the
+port's timing stays as the budgets state. The new gates load that register and the new wires pass by the SCI
+pins on the east edge, so a few arcs of the timing models move by a few picoseconds. The table lists every
+arc of the two models that changes by more than 0.5 ps, with the larger of the rise and fall values
+(``python3 scripts/compare_models.py views/pscch_top_ss.lib views/eco1/pscch_top_ss.lib``, and ``_ff``).
+
+.. list-table:: Timing-model arcs that differ between 1.0 and 1.1 (ps; capacitance in fF)
+   :header-rows: 1
+   :widths: 18 22 15 15 15 15
+
+   * - Pin
+     - Arc
+     - SS 1.0
+     - SS 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ``sci_data[84]``
+     - clock to output
+     - 715.2
+     - 723.4
+     - 384.4
+     - 388.1
+   * - ``sci_ready``
+     - hold
+     - 152.8
+     - 165.8
+     - 93.4
+     - 101.4
+   * - ``sci_ready``
+     - setup
+     - 336.3
+     - 339.1
+     - 174.6
+     - 175.8
+   * - ``sci_valid``
+     - clock to output
+     - 791.3
+     - 796.3
+     - 386.9
+     - 389.2
+   * - ``sci_valid``
+     - pin capacitance
+     - 3.29
+     - 3.94
+     - 3.29
+     - 3.94
+   * - ``sci_data[65]``, ``[54]``, ``[69]``, ``[62]``
+     - clock to output
+     - 702.3 to 718.3
+     - 707.2 to 724.1 (up to +5.8)
+     - 377.0 to 384.0
+     - 379.0 to 386.1 (up to +2.4)
+   * - 11 more ``sci_data`` bits, ``scan_out[9]``, ``scan_out[10]``
+     - clock to output
+     -
+     - within +2.2 and -0.5 of 1.0
+     -
+     - within +1.2 of 1.0
+
+The ``sci_ready`` hold arc grows because the ECO's pop path from that pin into the bit-84 registers is shorter
+than the released ones. Sign-off holds it with the locked minimum input delay of 0 ps, so a top that meets
+the 1.0 model at that pin with less than 13 ps to spare at SS (8 ps at FF) must be checked again against the
+1.1 model.
+
+.. list-table:: Clock arrival at the port registers, release 1.1 (``make eco1-checks``, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 560
+     - 289.1 (1.0: 288.8)
+     - 26.9 (1.0: 26.5)
+   * - ``clk_cfg``
+     - SS
+     - 73
+     - 300.1
+     - 3.7
+   * - ``clk_core``
+     - FF
+     - 560
+     - 163.6 (1.0: 163.4)
+     - 17.6 (1.0: 17.4)
+   * - ``clk_cfg``
+     - FF
+     - 73
+     - 156.3
+     - 5.6

@@ -247,8 +247,19 @@ together by the timeout go in carrier order.
      - Payload size A
    * - 83:76
      - Record sequence number, modulo 256, 0 for the first record after a core reset
-   * - 95:84
+   * - 84
+     - End of slot, from release 1.1 (zero in release 1.0)
+   * - 95:85
      - Zero
+
+Bit 84 marks the record that closes a slot, so the scheduler needs neither the arm's mask nor a count of
+records. It is 1 on exactly one record of each slot that gives records, the last one that the slot sends, and
+0 on every other record. It follows the rules of the whole word: it is stable while ``sci_valid`` is high and
+``sci_ready`` low, and it belongs to the record that it is sent with. A slot closed by the timeout flags its
+last record too, since every armed carrier still gives its S records. An arm with a zero mask gives no record
+and so no flag. A core reset drops the queued records, and the flag of the slot that it cut is never sent; the
+next slot flags its own last record as usual. Since one slot is in flight at a time, no record of the next
+slot leaves before the flagged one. Release 1.0 sends bit 84 as zero.
 
 The payload fields of SCI format 1-A (TS 38.212, clause 8.3.1.1) are taken from the first payload bit onward
 with the carrier's widths, most significant bit first, and placed right-aligned with zeros above. When no path

@@ -464,3 +464,79 @@ Of the parameters, ``MMSE_CYCLES`` (1 to 4) moves the size most, but only by abo
 combining is now a small part of the block. It is set to 4, which comes nearest the first estimate of 50,000.
 The design is neither padded nor cut to reach a count. The choice and the counts behind it are recorded in
 ``runs/``.
+
+ECO 1: end-of-slot flag
+-----------------------
+
+Release 1.1 adds the end-of-slot flag in bit 84 of the SCI record, so that the PSSCH scheduler can tell from
+the record alone which one closes a slot (the rules are in the interface specification). Before 1.1 it had to
+count S records for every carrier of the arm's mask, and needed the arm's configuration to do so. The change is
+made as an ECO on the signed 1.0 layout. The 1.0 RTL, testbench and flow scripts stay as released, so make
+still rebuilds the 1.0 database, and the RTL and test changes are patches in ``eco/eco1/`` that make applies
+to a copy of the released sources (``make eco1-src``).
+
+Logic
+~~~~~
+
+The flag is worked out when a record is pushed into the output queue and travels with it. At the push the
+record is the slot's last when
+
+    accepted + in flight + queued + 1 = expected
+
+where accepted is the sequencer's count of records taken, in flight is the queue's ``record_accepted`` pulse
+(the count trails the port by one cycle), queued is the queue level and expected is the slot's S summed over
+its carriers (at most 40, so six bits hold every term). Every term is a register. A flag derived at the queue
+head from the accepted count alone would miss the last record or rise under a stalled one, and one derived from
+``sci_ready`` would add a path from port to port, which the two 590 ps budgets cannot hold. The queue's four
+bit-84 registers already exist in 1.0, because synthesis keeps every register, and they sit on scan chain 15.
+The ECO changes only their D logic and adds no flop, so the chains, their order and polarity, the clock tree
+and the port's register-to-output timing stay as released.
+
+Layout
+~~~~~~
+
+The block has no spare cells, so the ECO places new gates. ``eco/eco1/layout.tcl`` (``make eco1``) reads the
+final database of 1.0 (the ``leakage`` variant), locks every released cell, adds the gates, moves the four D
+pins onto them, legalizes only the new cells, refills, reroutes only the nets whose pins changed and writes
+the ``eco1`` variant with its GDS. Nothing is removed: the released driver of each D pin keeps its inputs and
+stays placed without a load.
+
+The gates come from ``eco/eco1/pscch_eco1_end_of_slot_next.sv``, which states the patched queue's next value of
+bit 84 in the four entries in terms of the released registers' QN outputs, and is synthesized on its own
+(``eco/eco1/end_of_slot_next.sdc``). ``scripts/eco_cone.py`` joins its ports to the layout as
+``eco/eco1/ports.txt`` lists them, and the layout script finds each register by name. The pop that follows
+``sci_ready`` arrives late, about 1,050 ps after the edge at SS, so the module works out both of its cases
+from registers and lets the pop choose at the end, two gates before the D pins. It reads the released queue's
+inverted pop through a buffer of its own, because the AND gate in front of it starts the block's closest paths
+and the ``sci_ready`` port buffer is a slow delay cell. The record counters sit in the sequencer, about
+125 um west of the queue, so each of them, the extractor state and the core reset gets a buffer beside its
+register before the long branch. The run and its figures are in ``runs/r13_eco1.rst``.
+
+What stays as released: the RTL, testbench and vectors of 1.0, every 1.0 script, the pins and their order, the
+outline, the power grid and the reserved M7 tracks, the place and master of every released cell, the clock
+tree and the scan chains.
+
+ECO bounds
+~~~~~~~~~~
+
+The ECO configuration (``signoff/pscch_eco1.toml``) holds the frozen figures to these bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added
+     - at most 76
+     - the gate module's 50 cells and at most one buffer for each of its 26 sources
+   * - Cells removed, moved and resized
+     - 0
+     - only add and rewire, with every released cell locked
+   * - Nets rerouted
+     - at most 120
+     - the ECO must route its 72 new nets, the 26 source nets that gain loads and the 4 released D nets that
+       lose one (102), and we allow about 15% for neighbours that the router reshapes
+   * - Setup and hold slack, both modes, SS and FF
+     - at least +31.261 ps and +18.526 ps
+     - release 1.0's figures in ``runs/signoff.csv``, so no margin is given away

@@ -18,7 +18,7 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The ECO's own bounds, derived in doc/plan.rst (ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 85
+max = 76
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 120
 
 # No margin given away against release 1.0 (runs/signoff.csv)
 [[goal]]
