@@ -101,6 +101,11 @@ TOOL_VERSIONS = gatesyn --version; $(LAYPNR) -version; eqcheck --version; poppy 
 # Clock arrival at the port registers, per corner
 CLOCK_PORTS = LAYOUT=$(1) SDC_FILE=$(2) CORNER=$(3) SPEF_FILE=$(4) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_ports.tcl
 
+# Timing into the D pins that an ECO moved: $(call ECO_PATHS,ODB,SDC,SPEF,NETS,LOG)
+ECO_PATHS = ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) NETS="$(4)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/eco_paths.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }; \
+	grep '^pscch eco paths' $(5)
+
 # Hand-off views of one corner or one mode: $(call WRITE_HANDOFF,ODB,LIBS,DIR,SETTINGS,LOG)
 WRITE_HANDOFF = ODB_FILE=$(1) LIB_FILES="$(2)" VIEW_DIR=$(3) $(4) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/write_handoff.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
