@@ -384,12 +384,14 @@ $(ECO1_RESULTS)/6_final.gds: $(KEYS)/eco1.key
 	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO1) do-6_report do-gds
 
 # The project's own checks of the ECO's layout: floorplan and scan chains on the final DEF, Vt mix,
-# routing layers and the M7 tracks, clock arrival at the port registers, the four-state reset check of
-# the patched RTL and of the ECO's netlist, equivalence of that netlist with the patched RTL, and the
-# scan shift simulation, whose chain report must equal the released one in views/
+# routing layers and the M7 tracks, clock arrival at the port registers, timing into the moved D pins,
+# the four-state reset check of the patched RTL and of the ECO's netlist, equivalence of that netlist
+# with the patched RTL, and the scan shift simulation, whose chain report must equal the released one
+# in views/
 ECO1_VIEWS := $(BUILD)/views_$(ECO1)
 ECO1_EQ_DIR = $(realpath $(BUILD))/flow/equivalence_$(ECO1)
 ECO1_SCAN_DIR := $(VSCRIPTS)/scan_$(ECO1)
+ECO1_D_NETS := $(addprefix eco1_net_end_of_slot_next_,0 1 2 3)
 .PHONY: eco1-checks
 
 eco1-checks: $(ECO1_RESULTS)/6_final.gds
@@ -397,6 +399,8 @@ eco1-checks: $(ECO1_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(ECO1_RESULTS)/6_final.def
 	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO1_RESULTS)/6_final.def
 	for corner in SS FF; do $(call CLOCK_PORTS,$(ECO1_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(ECO1_RESULTS)/6_final.spef); done
+	mkdir -p $(ECO1_DIR)
+	$(call ECO_PATHS,$(ECO1_RESULTS)/6_final.odb,$(ECO1_RESULTS)/6_final.sdc,$(ECO1_RESULTS)/6_final.spef,$(ECO1_D_NETS),$(ECO1_DIR)/paths.log)
 	$(MAKE) --no-print-directory xprop-rtl SIM_RTL="$(ECO1_RTL_FILES)" VSCRIPTS=$(VSCRIPTS)/$(ECO1)
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO1_RESULTS)/6_final.v VSCRIPTS=$(VSCRIPTS)/$(ECO1) CELL_MODELS=$(CELL_MODELS)
 	rm -rf $(ECO1_EQ_DIR)
@@ -407,6 +411,18 @@ eco1-checks: $(ECO1_RESULTS)/6_final.gds
 	test "$$(head -n 1 views/pscch_scan.txt | cut -d, -f1)" = "$$(head -n 1 $(ECO1_SCAN_DIR)/chains.txt | cut -d, -f1)"
 	diff <(tail -n +2 views/pscch_scan.txt) <(tail -n +2 $(ECO1_SCAN_DIR)/chains.txt)
 	@echo "the ECO's scan flops and chains equal the released ones in views/pscch_scan.txt"
+
+# Layout pictures for the README and run records: the whole 1.1 layout, and the cells of the ECO's
+# corner beside the output queue
+PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
+	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+.PHONY: pictures
+
+pictures: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(ECO1_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.1.png,0.375)
+	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(BUILD)/pictures/eco1_cells.png --lef-dir $(KIT_LEF) \
+	  --area 196 12 232 48
 
 # Model tests
 model-tests:
