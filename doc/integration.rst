@@ -127,6 +127,9 @@ the chip's budget must hold both.
    * - The same grid, released layout (R12 release run, ``runs/r12_closure.rst``)
      - 2.25% (15.8 mV), 90% of the limit
      - 1.46% (10.2 mV), 58% of the limit
+   * - The same grid with ECO 1, release 1.1 (R13, ``runs/r13_eco1.rst``)
+     - 2.25% (15.8 mV), 90% of the limit
+     - 1.46% (10.2 mV), 58% of the limit
 
 The worst point is the path bank ``u_decoder.u_bank_2`` on both grids. The figures rest on the macros'
 abstract views and the specification's macro powers, so they are conservative estimates.

@@ -143,7 +143,19 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,136
      - 68,866
 
+   * - R13
+     - 0122e2d build (ECO 1 on R12's layout, release 1.1)
+     - ECO stage; sign-off of ``pscch_eco1``, PASS, recorded
+     - +31.3 (sign-off)
+     - 0
+     - +18.55 (sign-off)
+     - 0
+     - 0
+     - 10,143
+     - 68,933
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
-``r11_ir_grid.rst`` (R11's grid) and ``r12_closure.rst`` (R11, R12 and the release run).
+``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run) and ``r13_eco1.rst``
+(R13, ECO 1).

@@ -13,3 +13,17 @@ pscch,setup_slack_ns,0.031261
 pscch,synth_cells,59543
 pscch,timed_endpoints,62081
 pscch,wire_length_um,415828
+pscch_eco1,bench_deadline_cycles,57408
+pscch_eco1,cell_area_um2,10142.9
+pscch_eco1,core_area_um2,34422.8
+pscch_eco1,die_area_um2,36078.2
+pscch_eco1,excepted_endpoints,830
+pscch_eco1,exceptions,9
+pscch_eco1,hold_slack_ns,0.01855
+pscch_eco1,max_delays_ns,1.176
+pscch_eco1,period_ns,1.176
+pscch_eco1,power_mw,49.2658
+pscch_eco1,setup_slack_ns,0.031261
+pscch_eco1,synth_cells,59693
+pscch_eco1,timed_endpoints,62081
+pscch_eco1,wire_length_um,417890
