@@ -336,8 +336,12 @@ ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 eco1-src: $(ECO1_SRC)/design.json
 
+# The key names the released files by a list of its own, because the synthesis below gives RTL_FILES the
+# copy's files, and that setting reaches its prerequisites too.
+RELEASED_RTL_FILES := $(RTL_FILES)
+
 $(KEYS)/eco1_src.key: FORCE
-	$(call content_key,design.json $(RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) scripts/eco_copy.py,$(ECO1))
+	$(call content_key,design.json $(RELEASED_RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) scripts/eco_copy.py,$(ECO1))
 
 $(ECO1_SRC)/design.json: $(KEYS)/eco1_src.key
 	python3 scripts/eco_copy.py eco/$(ECO1) $(ECO1_SRC)
@@ -394,7 +398,7 @@ ECO1_SCAN_DIR := $(VSCRIPTS)/scan_$(ECO1)
 ECO1_D_NETS := $(addprefix eco1_net_end_of_slot_next_,0 1 2 3)
 .PHONY: eco1-checks
 
-eco1-checks: $(ECO1_RESULTS)/6_final.gds
+eco1-checks: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py $(ECO1_RESULTS)/6_final.def --config flow/config.mk --routed
 	python3 scripts/vt_mix.py $(ECO1_RESULTS)/6_final.def
 	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO1_RESULTS)/6_final.def
@@ -475,10 +479,20 @@ signoff: closure-checks floorplan-check xprop views
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
-	signoff run -j $(THREADS) signoff/pscch_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 || status=1; \
 	exit $$status
+
+# The two configurations write to folders of their own, so their runs go side by side, except when they
+# record: both would then write runs/signoff.csv.
+SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
+.PHONY: signoff-released signoff-eco1
+
+signoff-released:
+	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
+
+signoff-eco1: $(ECO1_SYNTH_NETLIST)
+	signoff run -j $(THREADS) signoff/pscch_eco1.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)
