@@ -50,9 +50,8 @@ Three tries before this one
 - That module inverted the one-bit in-flight term inside a size cast, which widened it first, so the flag
   compared the wrong sum. Sign-off's ``equiv`` found the four bit-84 registers' next states different from
   the resynthesized RTL, and the ECO testbench failed every run with records on the final netlist (gatesim),
-  while it passed on the resynthesized one. Each inversion now has its own signal at its own width, and an
-  evaluation of both cones over 200,000 random register states found no difference before the layout was
-  rebuilt.
+  while it passed on the resynthesized one. Each inversion now has its own signal at its own width, and on the
+  rebuilt layout ``equiv``, the equivalence proof with the patched RTL and gatesim all pass.
 
 Results
 -------
