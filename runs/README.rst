@@ -144,8 +144,9 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 68,866
 
    * - R13
-     - 0122e2d build (ECO 1 on R12's layout, release 1.1)
-     - ECO stage; sign-off of ``pscch_eco1``, PASS, recorded
+     - 0122e2d build (ECO 1 on R12's layout, release 1.1); 9df4088, clean checkout
+     - ECO stage; sign-off of ``pscch_eco1``, PASS, recorded; release run of both, PASS (``pscch`` 30 checks,
+       ``pscch_eco1`` 31, lock compared)
      - +31.3 (sign-off)
      - 0
      - +18.55 (sign-off)

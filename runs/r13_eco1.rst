@@ -101,6 +101,19 @@ tap buffer to ``entry_record[372]``. Every other figure is sign-off's. The mutan
 coverage (97.9% of lines, 95.8% of branches) of the patched RTL equal 1.0's, and the frozen figures stay
 within the bounds of ``doc/plan.rst`` (67 cells added of at most 76, 110 nets rerouted of at most 120).
 
+Release run
+-----------
+
+On a clean checkout of 9df4088, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt 1.0 from the released
+sources and the ECO on top of it, ran the project's checks on both layouts (``make eco1-checks`` among them)
+and then both sign-offs side by side, at four threads each, in 72 minutes from the start of synthesis: SIGNOFF
+PASS for ``pscch`` (30 checks, lock compared) and for ``pscch_eco1`` (31 checks, ``frozen`` among them). The
+record run's verdict line had counted 30 for ``pscch_eco1``; its log is not kept, so which check it left out
+is not known here. Every figure that ``runs/signoff.csv`` holds for
+either configuration was measured as recorded. The check lines of both runs are in
+``signoff/r13_report_excerpt.txt``. Memory in use, sampled once a minute, stayed at or below 29 GB of the
+machine's 47 over the whole run.
+
 Not run or not judged
 ---------------------
 

@@ -25,10 +25,14 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Release 1.0 is signed off, and release 1.1 passed its full sign-off in its record run.** The 1.0
-figures come from the release run of R12 on a clean checkout of 4f2c014 (SIGNOFF PASS for `pscch`, 30 checks,
-[signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), and the 1.1 figures from the record run of
-R13 on the build of 0122e2d (SIGNOFF PASS for `pscch_eco1`, 30 checks, [runs/r13_eco1.rst](runs/r13_eco1.rst)).
+**Releases 1.0 and 1.1 are both signed off.** The release commit is 9df4088: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts and gave SIGNOFF PASS for `pscch` (30 checks, lock
+compared, figures equal to `runs/signoff.csv`) and for `pscch_eco1` (31 checks, the frozen comparison with 1.0
+among them), with the project's own checks passing on both layouts (R13 release run,
+[signoff/r13_report_excerpt.txt](signoff/r13_report_excerpt.txt)). The 1.0 figures come from the release run of
+R12 on a clean checkout of 4f2c014 ([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), and the
+1.1 figures from the record run of R13 on the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)); the
+R13 release run measured every figure of both that `runs/signoff.csv` records as recorded there.
 The same limits apply to both (`signoff/pscch.limits.toml`, `signoff/pscch_eco1.limits.toml`).
 
 | Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) |
