@@ -1,6 +1,6 @@
 # Four-state reset check and scan shift simulation, included by the top-level Makefile
 
-VSCRIPTS := $(BUILD)/vscripts
+VSCRIPTS := $(if $(GRADE),$(BUILD)/$(GRADE)/vscripts,$(BUILD)/vscripts)
 SIM_THREADS := 2
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

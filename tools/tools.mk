@@ -27,14 +27,14 @@ LINT_RTL = gatesyn lint --rules chip --top $(TOP) $(addprefix --ours ,$(MODEL_FI
 SIMULATE = poppy sim --threads $(THREADS) --seed 1 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(2) +period_ns=$(PERIOD_NS) < /dev/null > $(1) 2>&1
 
 # Synthesis
-SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(TOP) $(RTL_FILES)
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(TOP) $(RTL_FILES)
 
 # An ECO's gate module: $(call SYNTHESIZE_ECO,NETLIST,SDC,TOP,FILES,LOG)
 SYNTHESIZE_ECO = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 
 # Layout flow, one stage at a time
 LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYPNR) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
