@@ -7,21 +7,49 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 TOP := pscch_top
 BUILD := build
+
+# Release 1.0 by default. With GRADE set (1ghz), the speed grade of that name builds in a folder of its
+# own from its patched copy of the sources, with its own constraints, synthesis script and layout settings.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN_JSON := design.json
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+SYNTH_SDC := constraints/pscch_func.sdc
+FLOW_SDC := constraints/pscch_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk))
+LAYOUT_CONFIG := flow/config.mk
+SYNTH_SCRIPT := tools/synth.tcl
+SIGNOFF_CONFIG := signoff/pscch.toml
+VIEWS := $(BUILD)/views
+else
+DESIGN_JSON := $(BUILD)/$(GRADE)/src/design.json
+SYNTH_DIR := $(BUILD)/$(GRADE)/synth
+FLOW_DIR := $(BUILD)/$(GRADE)/flow
+SYNTH_SDC := constraints/$(GRADE)/pscch_func.sdc
+FLOW_SDC := constraints/$(GRADE)/pscch_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl constraints/$(GRADE)/*))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/$(GRADE)/*))
+LAYOUT_CONFIG := flow/$(GRADE)/config.mk
+SYNTH_SCRIPT := tools/synth_$(GRADE).tcl
+SIGNOFF_CONFIG := signoff/pscch_$(GRADE).toml
+VIEWS := $(BUILD)/views_$(GRADE)
+endif
+SHIFT_SDC := constraints/pscch_shift.sdc
 RESULTS := $(FLOW_DIR)/results/asap7/pscch/base
 LOGS := $(FLOW_DIR)/logs/asap7/pscch/base
 KEYS := $(FLOW_DIR)/keys
 CHECK_DIR := $(FLOW_DIR)/checks
 BENCH_DIR := $(FLOW_DIR)/bench
-EQ_DIR = $(realpath $(BUILD))/flow/equivalence
+EQ_DIR = $(realpath $(FLOW_DIR))/equivalence
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
 # Design description
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
 RTL_FILES := $(call design," ".join(d["files"]))
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
@@ -29,11 +57,7 @@ BENCH_TIMESCALE := $(call design,d["bench"].get("timescale") or "1ns/1ps")
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 MODEL_FILES := $(wildcard sim/*.sv)
 
-SYNTH_SDC := constraints/pscch_func.sdc
-FLOW_SDC := constraints/pscch_flow.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-CONSTRAINTS := $(wildcard constraints/*)
-FLOW_FILES := $(wildcard flow/*)
 PLACED_STAGE ?= 3_3_place_gp
 
 include tools/tools.mk
@@ -77,7 +101,7 @@ bench:
 synth: $(SYNTH_NETLIST)
 
 $(KEYS)/synth.key: FORCE
-	$(call content_key,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIZE))
+	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTHESIZE))
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -185,7 +209,6 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_recovery
 
 # Hand-off views: GDS, LEF, timing models and parasitics at SS and FF, netlist, SDC of each mode,
 # pin order, scan and Vt reports
-VIEWS := $(BUILD)/views
 VIEW_SOURCE := $(LEAKAGE_RESULTS)
 VIEW_WORK = $(VIEWS)/work
 .PHONY: views views-layout
@@ -262,7 +285,7 @@ views-faults:
 closure-checks: $(LEAKAGE_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(LEAKAGE_RESULTS)/6_final.def
 	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(LEAKAGE_RESULTS)/6_final.def
-	for corner in SS FF; do $(call CLOCK_PORTS,$(LEAKAGE_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(LEAKAGE_RESULTS)/6_final.spef); done
+	for corner in SS FF; do $(call CLOCK_PORTS,$(LEAKAGE_RESULTS)/6_final.def,$(SYNTH_SDC),$$corner,$(LEAKAGE_RESULTS)/6_final.spef); done
 
 # Flow checks on the placed design
 checks: $(CHECK_DIR)/$(PLACED_STAGE).pass
@@ -270,8 +293,9 @@ checks: $(CHECK_DIR)/$(PLACED_STAGE).pass
 $(CHECK_DIR)/$(PLACED_STAGE).pass: $(RESULTS)/$(PLACED_STAGE).odb $(CONSTRAINTS) scripts/check_constraints.tcl scripts/check_placed.tcl
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	for mode in func shift flow; do \
-	  $(call CHECK_CONSTRAINTS,$(PLACED_STAGE),constraints/pscch_$$mode.sdc,$(CHECK_DIR)/$$mode.sdc.log) || { echo "constraints of $$mode could not be read"; exit 1; }; \
+	for entry in func:$(SYNTH_SDC) shift:$(SHIFT_SDC) flow:$(FLOW_SDC); do \
+	  mode=$${entry%%:*}; \
+	  $(call CHECK_CONSTRAINTS,$(PLACED_STAGE),$${entry#*:},$(CHECK_DIR)/$$mode.sdc.log) || { echo "constraints of $$mode could not be read"; exit 1; }; \
 	done
 	$(call CHECK_FLOORPLAN,$(PLACED_STAGE))
 	@! $(FLOW_ERRORS) || { echo "a check stopped on an error"; exit 1; }
@@ -283,13 +307,13 @@ $(CHECK_DIR)/$(PLACED_STAGE).pass: $(RESULTS)/$(PLACED_STAGE).odb $(CONSTRAINTS)
 
 # Early sign-off of the constraints on the placed DEF
 early: $(RESULTS)/$(PLACED_STAGE).odb
-	signoff run -j $(THREADS) signoff/pscch.toml --early $(RESULTS)/$(PLACED_STAGE).def --out $(FLOW_DIR)/early
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(RESULTS)/$(PLACED_STAGE).def --out $(FLOW_DIR)/early
 
 # Equivalence of the last placed netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 $(KEYS)/equivalence.key: $(RESULTS)/$(PLACED_STAGE).odb FORCE
-	$(call content_key,design.json $(RTL_FILES) $(RESULTS)/$(PLACED_STAGE).odb scripts/equivalence_netlist.tcl tools/tools.mk,$(PLACED_STAGE))
+	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(RESULTS)/$(PLACED_STAGE).odb scripts/equivalence_netlist.tcl tools/tools.mk,$(PLACED_STAGE))
 
 $(FLOW_DIR)/equivalence.pass: $(KEYS)/equivalence.key
 	rm -rf $(FLOW_DIR)/equivalence
@@ -305,7 +329,7 @@ $(FLOW_DIR)/equivalence.pass: $(KEYS)/equivalence.key
 
 # Equivalence of the final netlist with the RTL. Sign-off's rtl check leaves the outputs of
 # restructured arithmetic to random cycles, so this proof decides every register of the final layout.
-EQ_FINAL_DIR = $(realpath $(BUILD))/flow/equivalence_final
+EQ_FINAL_DIR = $(realpath $(FLOW_DIR))/equivalence_final
 .PHONY: equivalence-final
 
 equivalence-final: $(LEAKAGE_RESULTS)/6_final.gds
@@ -416,6 +440,25 @@ eco1-checks: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH_NETLIST)
 	diff <(tail -n +2 views/pscch_scan.txt) <(tail -n +2 $(ECO1_SCAN_DIR)/chains.txt)
 	@echo "the ECO's scan flops and chains equal the released ones in views/pscch_scan.txt"
 
+# Release 1.2, the 1 GHz grade: the released sources with eco/eco1/ and then grade/1ghz/ applied, in a copy
+# of their own. Every stage of the grade is a stage of this Makefile run with GRADE=1ghz (grade-synth,
+# grade-place, grade-leakage and so on), which keeps its results in build/1ghz.
+GRADE_SRC := $(BUILD)/1ghz/src
+GRADE_PATCHES := grade/1ghz/series $(wildcard grade/1ghz/*.patch)
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1ghz
+.PHONY: grade-src
+
+grade-src: $(GRADE_SRC)/design.json
+
+$(KEYS)/grade_src.key: FORCE
+	$(call content_key,design.json $(RELEASED_RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) $(GRADE_PATCHES) scripts/eco_copy.py,1ghz)
+
+$(GRADE_SRC)/design.json: $(KEYS)/grade_src.key
+	python3 scripts/eco_copy.py eco/$(ECO1) grade/1ghz $(GRADE_SRC)
+
+grade-%: grade-src
+	$(GRADE_MAKE) $*
+
 # Layout pictures for the README and run records: the whole 1.1 layout, and the cells of the ECO's
 # corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
@@ -442,7 +485,7 @@ sources-eco1: $(ECO1_SRC)/design.json
 
 # Floorplan and scan targets on the legalized placement
 floorplan-check: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config $(LAYOUT_CONFIG)
 
 # The floorplan and routing-layer checks on a copy of the placement with the grid's stacks moved
 # onto reserved M7 tracks, and on small DEFs with such faults; each must fail

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Make the patched copy of the released sources for an ECO."""
+"""Make the patched copy of the released sources for an ECO or a speed grade."""
 
 import argparse
 import json
@@ -13,7 +13,8 @@ SOURCES = ["design.json", "rtl", "tb", "tests/cases"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("eco", type=Path, help="folder with the patches and their series file")
+    parser.add_argument("patches", type=Path, nargs="+",
+                        help="folders with patches and their series file, applied in the order given")
     parser.add_argument("out", type=Path, help="folder of the copy, relative to the project's root")
     args = parser.parse_args()
 
@@ -32,16 +33,17 @@ def main():
         else:
             shutil.copy2(source, target)
 
-    # Patches in the order of the series file; any hunk that does not apply stops the copy
-    series = (args.eco / "series").read_text().split()
-    for name in series:
-        patch = (args.eco / name).resolve()
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-s",
-                                 "-d", str(args.out), "-i", str(patch)],
-                                capture_output=True, text=True)
-        if result.returncode != 0:
-            sys.exit(f"{name} does not apply:\n{result.stdout}{result.stderr}")
-        print(f"applied {name}")
+    # Patches in the order of each series file; any hunk that does not apply stops the copy
+    for folder in args.patches:
+        series = (folder / "series").read_text().split()
+        for name in series:
+            patch = (folder / name).resolve()
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-s",
+                                     "-d", str(args.out), "-i", str(patch)],
+                                    capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"{folder / name} does not apply:\n{result.stdout}{result.stderr}")
+            print(f"applied {folder / name}")
 
     # The copy's description names its own files; spec and model stay the project's
     design_file = args.out / "design.json"
