@@ -107,10 +107,15 @@ ECO_PATHS = ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) NETS="$(4)" SLOW_LIB_FILE
 	grep '^pscch eco paths' $(5)
 
 # Hand-off views of one corner or one mode: $(call WRITE_HANDOFF,ODB,LIBS,DIR,SETTINGS,LOG)
-WRITE_HANDOFF = ODB_FILE=$(1) LIB_FILES="$(2)" VIEW_DIR=$(3) $(4) \
+WRITE_HANDOFF = ODB_FILE=$(1) LIB_FILES="$(2)" VIEW_DIR=$(3) FUNC_SDC=$(SYNTH_SDC) SHIFT_SDC=$(SHIFT_SDC) $(4) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/write_handoff.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 
 # Timing model of one corner against the block: $(call CHECK_TIMING_MODEL,ODB,SPEF,LIBS,MODEL,CORNER,LOG)
-CHECK_TIMING_MODEL = status=0; ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES="$(3)" MODEL_FILE=$(4) CORNER=$(5) \
+CHECK_TIMING_MODEL = status=0; ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES="$(3)" MODEL_FILE=$(4) CORNER=$(5) FUNC_SDC=$(SYNTH_SDC) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/check_timing_model.tcl > $(6) 2>&1 || status=$$?; \
 	grep -v -e '^read ' -e 'generated-by' -e 'LPN-0001' $(6); exit $$status
+
+# Every path from sci_ready and the SCI queue's clock gates: $(call SCI_READY_PATHS,ODB,SDC,SPEF,LOG)
+SCI_READY_PATHS = ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/sci_ready_paths.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
+	grep '^pscch sci_ready paths' $(4)
