@@ -63,7 +63,7 @@ PLACED_STAGE ?= 3_3_place_gp
 include tools/tools.mk
 include tools/sim.mk
 
-PHONY_EXTRA := model-tests sources sources-eco1 floorplan-check ci-flow
+PHONY_EXTRA := model-tests sources sources-eco1 sources-1ghz floorplan-check ci-flow
 .PHONY: $(PHONY_EXTRA) all rtl lint bench synth floorplan gplace place cts route finish checks early equivalence ci signoff versions clean FORCE
 all: place
 
@@ -201,9 +201,16 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 # Leakage recovery to the specification's Vt mix
 leakage: $(LEAKAGE_RESULTS)/6_final.gds
 
+# The grade's recovery times the layout as sign-off's functional mode does, with scan_en held low. Its flow
+# constraints leave scan_en free at 1,000 ps, where the scan-enable tree misses by a few picoseconds, and the
+# recovery would take that as its setup floor for every path. scan_en changes only at the 10 ns shift
+# clock, where sign-off's shift mode times it.
+RECOVERY_SDC = $(if $(GRADE),$(ECO_RESULTS)/6_final_func.sdc,$(ECO_RESULTS)/6_final.sdc)
+
 $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_recovery.tcl
+	$(if $(GRADE),{ cat $(ECO_RESULTS)/6_final.sdc; echo 'set_case_analysis 0 [get_ports scan_en]'; } > $(RECOVERY_SDC))
 	$(LAYOUT_FLOW) FLOW_VARIANT=leakage run RUN_SCRIPT=$(CURDIR)/flow/leakage_recovery.tcl RUN_LOG_NAME_STEM=8_leakage \
-	  RECOVERY_SOURCE_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb RECOVERY_SOURCE_SDC=$(CURDIR)/$(ECO_RESULTS)/6_final.sdc \
+	  RECOVERY_SOURCE_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb RECOVERY_SOURCE_SDC=$(CURDIR)/$(RECOVERY_SDC) \
 	  RECOVERY_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef
 	$(LAYOUT_FLOW) FLOW_VARIANT=leakage do-6_report do-gds
 
@@ -216,6 +223,7 @@ VIEW_WORK = $(VIEWS)/work
 views:
 	$(MAKE) --no-print-directory views-layout
 	$(MAKE) --no-print-directory views-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
+	$(MAKE) --no-print-directory grade-views-layout
 
 views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
@@ -241,6 +249,7 @@ CHECK_ABSTRACT = python3 scripts/check_abstract.py $(1) $(2) --tech-lef $(VIEW_T
 views-check:
 	$(MAKE) --no-print-directory views-check-layout
 	$(MAKE) --no-print-directory views-check-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
+	$(MAKE) --no-print-directory grade-views-check-layout
 
 views-check-layout:
 	mkdir -p $(VIEW_WORK)
@@ -459,6 +468,43 @@ $(GRADE_SRC)/design.json: $(KEYS)/grade_src.key
 grade-%: grade-src
 	$(GRADE_MAKE) $*
 
+# The project's own checks of the grade's final layout: floorplan and scan targets on the placed and the
+# final DEF, Vt mix, routing layers and the M7 tracks, clock arrival at the port registers, the four-state
+# reset check of the grade's RTL and final netlist, the equivalence proof of that netlist with the RTL,
+# the scan shift simulation through every chain, and the timing of the sci_ready paths
+GRADE_RESULTS := $(BUILD)/1ghz/flow/results/asap7/pscch/leakage
+.PHONY: grade-checks
+
+grade-checks: grade-leakage
+	$(GRADE_MAKE) closure-checks floorplan-check
+	python3 scripts/check_floorplan.py $(GRADE_RESULTS)/6_final.def --config flow/1ghz/config.mk --routed
+	$(GRADE_MAKE) xprop XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v
+	$(GRADE_MAKE) equivalence-final
+	$(GRADE_MAKE) scan-sim SCAN_DEF=$(GRADE_RESULTS)/6_final.def
+	$(GRADE_MAKE) layer-faults
+	$(call SCI_READY_PATHS,$(GRADE_RESULTS)/6_final.odb,constraints/1ghz/pscch_func.sdc,$(GRADE_RESULTS)/6_final.spef,$(BUILD)/1ghz/sci_ready_paths.log)
+
+# The sci_ready check on a copy of the grade whose queue gates also open on sci_ready, synthesized and timed
+# with ideal clocks; the check must fail on it
+SCI_READY_FAULT := $(BUILD)/1ghz/faults/sci_ready_gate
+.PHONY: sci-ready-fault sci-ready-fault-run
+
+sci-ready-fault: grade-src
+	rm -rf $(SCI_READY_FAULT)
+	mkdir -p $(SCI_READY_FAULT)/synth
+	cp -r $(GRADE_SRC)/rtl $(SCI_READY_FAULT)/
+	patch -s -p1 -d $(SCI_READY_FAULT) < tests/faults/sci_ready_gate.patch
+	$(GRADE_MAKE) sci-ready-fault-run
+
+sci-ready-fault-run: SYNTH_DIR := $(SCI_READY_FAULT)/synth
+sci-ready-fault-run: RTL_FILES := $(patsubst $(GRADE_SRC)/%,$(SCI_READY_FAULT)/%,$(RTL_FILES))
+sci-ready-fault-run:
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	if ( $(call SCI_READY_PATHS,$(SYNTH_DIR)/$(TOP).v,$(SYNTH_SDC),,$(SCI_READY_FAULT)/check.log) ) > /dev/null; then \
+	  echo "the sci_ready check passed a queue gated by sci_ready"; exit 1; \
+	fi
+	grep -m 1 'has sci_ready in its enable cone' $(SCI_READY_FAULT)/check.log
+
 # Layout pictures for the README and run records: the whole 1.1 layout, and the cells of the ECO's
 # corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
@@ -483,6 +529,9 @@ sources:
 sources-eco1: $(ECO1_SRC)/design.json
 	signoff run -j $(THREADS) signoff/pscch_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_eco1
 
+sources-1ghz: $(GRADE_SRC)/design.json
+	signoff run -j $(THREADS) signoff/pscch_1ghz.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_1ghz
+
 # Floorplan and scan targets on the legalized placement
 floorplan-check: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config $(LAYOUT_CONFIG)
@@ -505,10 +554,10 @@ layer-faults: $(RESULTS)/3_place.odb
 	rm $(LAYER_FAULTS)/stack_on_reserved_track.def
 	@echo "every bad layout was caught"
 
-# Continuous integration: the sources' sign-off checks of both releases beside the flow through
-# global placement and its checks, which share no files, so the three run at once.
-ci: rtl model-tests
-	$(MAKE) -j3 sources sources-eco1 ci-flow
+# Continuous integration: the sources' sign-off checks of 1.0, 1.1 and the 1 GHz grade beside the flows of
+# 1.0 and the grade through global placement and their checks, which share no files, so the five run at once.
+ci: rtl model-tests grade-src
+	$(MAKE) -j5 sources sources-eco1 sources-1ghz ci-flow grade-ci-flow
 
 ci-flow:
 	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
@@ -523,19 +572,23 @@ signoff: closure-checks floorplan-check xprop views
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
 	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz || status=1; \
 	exit $$status
 
-# The two configurations write to folders of their own, so their runs go side by side, except when they
-# record: both would then write runs/signoff.csv.
+# The configurations write to folders of their own, so two runs go side by side (three would not fit in
+# memory), except when they record: each would then write runs/signoff.csv.
 SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
-.PHONY: signoff-released signoff-eco1
+.PHONY: signoff-released signoff-eco1 signoff-1ghz
 
 signoff-released:
 	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
 
 signoff-eco1: $(ECO1_SYNTH_NETLIST)
 	signoff run -j $(THREADS) signoff/pscch_eco1.toml $(SIGNOFF_FLAGS)
+
+signoff-1ghz: grade-synth
+	signoff run -j $(THREADS) signoff/pscch_1ghz.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of pscch_top and flow/config.mk to the floorplan and scan targets."""
+"""Holds a placed DEF of pscch_top and its layout settings to the floorplan and scan targets."""
 
 import argparse
 import math
@@ -194,14 +194,23 @@ def via_layer_boxes(definition, layer):
     return boxes
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """Settings of a layout configuration, following its includes (a grade's settings include 1.0's)."""
+    settings = {} if settings is None else settings
     with open(path) as config:
         joined = config.read().replace("\\\n", " ")
     for line in joined.splitlines():
+        included = re.match(r"\s*include\s+(\S+)", line)
+        if included:
+            target = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name.group(1), ""), included.group(1))
+            read_config(os.path.normpath(target), settings)
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
-            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+            value = match.group(2).split("#")[0].strip()
+            if value == "$(abspath $(dir $(lastword $(MAKEFILE_LIST))))":
+                value = os.path.dirname(os.path.abspath(path))
+            settings[match.group(1)] = value
     return settings
 
 

@@ -111,7 +111,7 @@ foreach lib $::env(LIB_FILES) {
 set ::env(VIEWS_WITHOUT_DRIVERS) 1
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-source constraints/pscch_func.sdc
+source [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pscch_func.sdc"}]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 # Once more, for the loads that the SDC set after the first read

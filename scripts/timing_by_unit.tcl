@@ -1,4 +1,4 @@
-# Setup at SS of a layout under given constraints (LAYOUT, SDC_FILE, optional SPEF_FILE)
+# Setup at SS of a layout under given constraints (LAYOUT, SDC_FILE, optional SPEF_FILE and IDEAL_CLOCKS)
 
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
 set memories {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32}
@@ -28,10 +28,14 @@ if {[file extension $::env(LAYOUT)] eq ".def"} {
   read_db $::env(LAYOUT)
 }
 
-# Constraints as after the tree
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Constraints, as after the tree unless the clocks are still ideal (IDEAL_CLOCKS, before the tree is built)
+if {[info exists ::env(IDEAL_CLOCKS)]} {
+  source $::env(SDC_FILE)
+} else {
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 source [file join $platform setRC.tcl]
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)

@@ -22,6 +22,10 @@ proc drop_stamp {path} {
   close $stream
 }
 
+# Constraints of the release or grade (FUNC_SDC, SHIFT_SDC)
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pscch_func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/pscch_shift.sdc"}]
+
 # Constraints of a mode, as the block is signed off
 # The port budgets count from the registers' mean clock arrival, so the parasitics are read
 # ahead of the SDC, and once more after it, because a load set after read_spef is timed
@@ -29,7 +33,7 @@ proc drop_stamp {path} {
 if {[info exists ::env(MODE)]} {
   read_spef $view_dir/pscch_top_ss.spef
   set ::clock_tree_built 1
-  source constraints/pscch_$::env(MODE).sdc
+  source [expr {$::env(MODE) eq "func" ? $func_sdc : $shift_sdc}]
   set_propagated_clock [all_clocks]
   read_spef $view_dir/pscch_top_ss.spef
   write_sdc -no_timestamp $view_dir/pscch_top_$::env(MODE).sdc
@@ -48,7 +52,7 @@ write_spef $view_dir/pscch_top_$corner.spef
 # With both corners loaded, the fast model would take the slow clock-to-output.
 read_spef $view_dir/pscch_top_$corner.spef
 set ::clock_tree_built 1
-source constraints/pscch_func.sdc
+source $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $view_dir/pscch_top_$corner.spef
 write_timing_model -library_name pscch_top_$corner $view_dir/pscch_top_$corner.lib
