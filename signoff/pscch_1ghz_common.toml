@@ -72,6 +72,12 @@ what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "register addresses are word aligned, so cfg_addr[1:0] is ignored, and no register has a writable field above bit 23"
 
+# Record bits that the format leaves zero
+[[allow]]
+what = "constant_output"
+names = ["sci_data[85]", "sci_data[86]", "sci_data[87]", "sci_data[88]", "sci_data[89]", "sci_data[90]", "sci_data[91]", "sci_data[92]", "sci_data[93]", "sci_data[94]", "sci_data[95]"]
+reason = "bits 95:85 of an SCI record are always zero, so the grade's queue stores bits 84:0 only and drives these from a constant"
+
 # Scan
 [[allow]]
 what = "latch"
