@@ -12,3 +12,7 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/1ghz/pscch_flow.sdc
 # The starting utilization is reported against it instead of sizing it.
 export PRE_FLOORPLAN_TCL = $(GRADE_LAYOUT_DIR)/floorplan.tcl
 export GRADE_CORE_SIZE_UM = 227.664 151.200
+
+# Power grid: 1.0's, then a VDD strap along the east edge under the modem's edge bumps, and M8 bars
+# on the VDD pins of the path banks and the survivor memory with cuts to the VDD straps above
+export POST_PDN_TCL = $(GRADE_LAYOUT_DIR)/post_pdn.tcl
