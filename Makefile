@@ -505,15 +505,16 @@ sci-ready-fault-run:
 	fi
 	grep -m 1 'has sci_ready in its enable cone' $(SCI_READY_FAULT)/check.log
 
-# Layout pictures for the README and run records: the whole 1.1 layout, and the cells of the ECO's
-# corner beside the output queue
+# Layout pictures for the README and run records: the whole 1.1 and 1.2 layouts, and the cells of the
+# ECO's corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 .PHONY: pictures
 
-pictures: $(ECO1_RESULTS)/6_final.gds
+pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage
 	mkdir -p $(BUILD)/pictures
 	$(call PICTURE,$(ECO1_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.1.png,0.375)
+	$(call PICTURE,$(GRADE_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.2.png,0.375)
 	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(BUILD)/pictures/eco1_cells.png --lef-dir $(KIT_LEF) \
 	  --area 196 12 232 48
 
@@ -565,16 +566,21 @@ ci-flow:
 # Full sign-off on the finished layout
 # Full sign-off on the final layout, after the project's own checks of it and the hand-off views,
 # which sign-off compares with the committed ones
-signoff: closure-checks floorplan-check xprop views
+signoff: signoff-layouts closure-checks floorplan-check xprop views
 	$(MAKE) views-check
 	$(MAKE) layer-faults
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) grade-checks || status=1; \
+	$(MAKE) -k -j2 eco1-checks grade-checks || status=1; \
 	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz || status=1; \
 	exit $$status
+
+# The final layouts of 1.0 and of the grade share no files, so they are built side by side.
+.PHONY: signoff-layouts
+
+signoff-layouts:
+	$(MAKE) --no-print-directory -j2 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage
 
 # The configurations write to folders of their own, so two runs go side by side (three would not fit in
 # memory), except when they record: each would then write runs/signoff.csv.
