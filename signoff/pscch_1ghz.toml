@@ -14,3 +14,16 @@ gds = "build/1ghz/flow/results/asap7/pscch/leakage/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/pscch/leakage/6_final.def"
 keep = ["pins", "pin_order", "outline"]
+
+# Hand-off views of release 1.2 committed in views/1ghz/, made by `make views`
+[[rebuilt]]
+committed = "views/1ghz/pscch_top.lef"
+built = "build/views_1ghz/pscch_top.lef"
+
+[[rebuilt]]
+committed = "views/1ghz/pscch_top_*.lib"
+built = "build/views_1ghz/pscch_top_*.lib"
+
+[[rebuilt]]
+committed = "views/1ghz/pscch_*.txt"
+built = "build/views_1ghz/pscch_*.txt"

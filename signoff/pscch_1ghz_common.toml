@@ -85,7 +85,8 @@ names = ["scan_lockup"]
 reason = "lockup latch between the last clk_core flop and the clk_cfg flops of the chain that holds them"
 
 # The modem's bump array over the block: 40 um per rail, the rails half a pitch apart, each bump a 16 um pad
-# over the M9 straps of its rail. Written by scripts/power_sources.py from the final DEF.
+# over the M9 straps of its rail. Written by scripts/power_sources.py from the grade's final DEF with
+# --strap-width 0.6, so that the narrower VDD strap on the east edge, under the edge bumps, gets its points.
 [power]
 sources.VDD = [
   ["M9", 33.328, 1.280],
@@ -550,6 +551,99 @@ sources.VDD = [
   ["M9", 199.984, 151.040],
   ["M9", 199.984, 152.640],
   ["M9", 199.984, 154.240],
+  ["M9", 231.668, 0.352],
+  ["M9", 231.668, 0.984],
+  ["M9", 231.668, 1.616],
+  ["M9", 231.668, 2.248],
+  ["M9", 231.668, 2.880],
+  ["M9", 231.668, 3.512],
+  ["M9", 231.668, 4.144],
+  ["M9", 231.668, 4.776],
+  ["M9", 231.668, 5.408],
+  ["M9", 231.668, 30.176],
+  ["M9", 231.668, 30.808],
+  ["M9", 231.668, 31.440],
+  ["M9", 231.668, 32.072],
+  ["M9", 231.668, 32.704],
+  ["M9", 231.668, 33.336],
+  ["M9", 231.668, 33.968],
+  ["M9", 231.668, 34.600],
+  ["M9", 231.668, 35.232],
+  ["M9", 231.668, 35.864],
+  ["M9", 231.668, 36.496],
+  ["M9", 231.668, 37.128],
+  ["M9", 231.668, 37.760],
+  ["M9", 231.668, 38.392],
+  ["M9", 231.668, 39.024],
+  ["M9", 231.668, 39.656],
+  ["M9", 231.668, 40.288],
+  ["M9", 231.668, 40.920],
+  ["M9", 231.668, 41.552],
+  ["M9", 231.668, 42.184],
+  ["M9", 231.668, 42.816],
+  ["M9", 231.668, 43.448],
+  ["M9", 231.668, 44.080],
+  ["M9", 231.668, 44.712],
+  ["M9", 231.668, 45.344],
+  ["M9", 231.668, 70.176],
+  ["M9", 231.668, 70.808],
+  ["M9", 231.668, 71.440],
+  ["M9", 231.668, 72.072],
+  ["M9", 231.668, 72.704],
+  ["M9", 231.668, 73.336],
+  ["M9", 231.668, 73.968],
+  ["M9", 231.668, 74.600],
+  ["M9", 231.668, 75.232],
+  ["M9", 231.668, 75.864],
+  ["M9", 231.668, 76.496],
+  ["M9", 231.668, 77.128],
+  ["M9", 231.668, 77.760],
+  ["M9", 231.668, 78.392],
+  ["M9", 231.668, 79.024],
+  ["M9", 231.668, 79.656],
+  ["M9", 231.668, 80.288],
+  ["M9", 231.668, 80.920],
+  ["M9", 231.668, 81.552],
+  ["M9", 231.668, 82.184],
+  ["M9", 231.668, 82.816],
+  ["M9", 231.668, 83.448],
+  ["M9", 231.668, 84.080],
+  ["M9", 231.668, 84.712],
+  ["M9", 231.668, 85.344],
+  ["M9", 231.668, 110.176],
+  ["M9", 231.668, 110.808],
+  ["M9", 231.668, 111.440],
+  ["M9", 231.668, 112.072],
+  ["M9", 231.668, 112.704],
+  ["M9", 231.668, 113.336],
+  ["M9", 231.668, 113.968],
+  ["M9", 231.668, 114.600],
+  ["M9", 231.668, 115.232],
+  ["M9", 231.668, 115.864],
+  ["M9", 231.668, 116.496],
+  ["M9", 231.668, 117.128],
+  ["M9", 231.668, 117.760],
+  ["M9", 231.668, 118.392],
+  ["M9", 231.668, 119.024],
+  ["M9", 231.668, 119.656],
+  ["M9", 231.668, 120.288],
+  ["M9", 231.668, 120.920],
+  ["M9", 231.668, 121.552],
+  ["M9", 231.668, 122.184],
+  ["M9", 231.668, 122.816],
+  ["M9", 231.668, 123.448],
+  ["M9", 231.668, 124.080],
+  ["M9", 231.668, 124.712],
+  ["M9", 231.668, 125.344],
+  ["M9", 231.668, 150.112],
+  ["M9", 231.668, 150.744],
+  ["M9", 231.668, 151.376],
+  ["M9", 231.668, 152.008],
+  ["M9", 231.668, 152.640],
+  ["M9", 231.668, 153.272],
+  ["M9", 231.668, 153.904],
+  ["M9", 231.668, 154.536],
+  ["M9", 231.668, 155.168],
 ]
 sources.VSS = [
   ["M9", 9.136, 11.360],
