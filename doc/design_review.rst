@@ -5,6 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 through it. A second reading of the plan and the requirements added the cases R15 to R19, and the first full
 sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
+The rows G1 and G2 belong to release 1.2, the 1 GHz grade.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -190,3 +191,31 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - minor
      - No new flop (E2).
      - Scan report of 1.1 compared with 1.0's in ``make eco1-checks``; ``views/eco1/pscch_scan.txt``
+   * - G1
+     - At 1,000 ps ``sci_ready`` arrives 879 ps after the clock edge (590 ps after the mean clock arrival of
+       about 289 ps), and the hold delay cell at the port adds about 120 ps, so about 200 ps remain to a queue
+       register. The 1.0 queue's pop selects the shift of every entry. On the 1.0 layout at 1,000 ps, 393
+       endpoints follow ``sci_ready``, with worst setup -127.9 ps at SS and worst hold +54.0 ps at FF (run R14,
+       ``scripts/sci_ready_paths.tcl``). The queue's clock-gate enable is not among them: it is
+       ``push | entry_valid[0] | record_accepted``, all registers or the push, with +244.0 ps of setup slack.
+       A registered read pointer alone would leave the entries' selects, or a gate opened by the pop, behind
+       ``sci_ready``.
+     - serious
+     - The entries stay in place, each behind a clock gate that only a push to it opens. ``sci_ready`` loads
+       only the read pointer, the level and ``sci_valid``, each through one 2:1 select between values
+       computed from registers and the push. No clock-gate enable depends on ``sci_ready``.
+     - Sign-off setup at SS on every path from ``sci_ready``, sign-off's clock-gating check and hold at FF on
+       ``sci_ready``; ``scripts/sci_ready_paths.tcl``, which also fails if any queue gate enable is reached
+       from ``sci_ready``; ``backpressure`` (``sci_ready`` stalling) and ``core_reset`` (reset in mid-traffic)
+       of the 1.1 testbench on the grade's RTL and netlists. Signed on the final layout (R16): six endpoints
+       from ``sci_ready``, worst setup +42.6 ps at SS (``queue_level[2]``), worst hold +31.5 ps at FF
+       (``sci_valid``), the queue's four gate enables at +315.5 ps of setup at SS, none reached from
+       ``sci_ready``.
+   * - G2
+     - The grade keeps the 1.0 outline, whose core starts 1.0's netlist at 51.97%. Faster adders and upsizing
+       add area, so the grade was expected to start at 52.5% to 53%.
+     - minor
+     - The outline stays 1.0's. The start utilization is reported and held within a point of 52%, and growth
+       above 53% is traced first.
+     - Sign-off's frozen comparison of the outline with 1.0's; the floorplan check's utilization of the grade
+       (51.80% on the ``pscch grade outline`` line of the floorplan log of run R15)

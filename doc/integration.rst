@@ -493,3 +493,141 @@ the 1.0 model at that pin with less than 13 ps to spare at SS (8 ps at FF) must 
      - 73
      - 156.3
      - 5.6
+
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is a second speed grade of the block, with the function of 1.1 and ``clk_core`` at 1 GHz
+(``doc/plan.rst``, Release 1.2). It is a layout of its own, made from the grade's sources in the same die, so
+the top can place either grade in the same spot. The top takes its views from ``views/1ghz/`` and
+``build/views_1ghz/``.
+
+What stays as in 1.0: the die of 231.984 x 155.520 um, every signal pin with its shape, layer and order
+(``pscch_pin_order.txt`` is identical, and sign-off's frozen comparison with the 1.0 layout holds pins, pin
+order and outline), the 1,209 reserved M7 tracks, open in the LEF, and the port budgets in nanoseconds. The
+abstract check passes on the 1.2 LEF as on 1.0's. What differs in the LEF: the obstructions inside the block
+on every layer, since the cells and wires are placed afresh, and the ``VDD`` pin, which gains a 0.632 um M9
+strap along the east edge (x = 231.352 um to the die edge, the full height), under the modem's edge bumps.
+The top's VDD bumps over that edge must reach it, as the block's IR check assumes. The scan chains are
+stitched anew, 16 chains of 738 and 739 flops, with the same ports.
+
+.. list-table:: Timing models of 1.1 and 1.2 by interface, SS (ps; capacitance in fF)
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Pins
+     - Arc
+     - 1.1
+     - 1.2
+     - Change
+   * - ``sci_ready``
+     - setup
+     - 339.1 to 354.9
+     - 96.5 to 99.9
+     - -255.1 to -242.6
+   * - ``sci_ready``
+     - hold
+     - 138.9 to 165.8
+     - 196.6 to 209.3
+     - +43.5 to +57.7
+   * - ``sci_valid``, ``sci_data``
+     - clock to output
+     - 688.8 to 796.3
+     - 627.0 to 860.6
+     - -122.3 to +103.4
+   * - ``s_axis_*``
+     - setup
+     - 3.7 to 338.6
+     - -3.9 to 249.3
+     - -105.8 to +141.9
+   * - ``s_axis_*``
+     - hold
+     - 121.8 to 212.6
+     - 76.9 to 238.8
+     - -103.9 to +73.5
+   * - ``s_axis_tready``
+     - clock to output
+     - 900.8 to 1,003.3
+     - 837.1 to 923.6
+     - -79.7 to -63.7
+   * - ``cfg_*``
+     - setup, hold, clock to output
+     - -36.0 to 14.0, 212.4 to 256.4, 626.5 to 789.9
+     - -34.7 to 9.1, 216.6 to 258.7, 632.3 to 803.3
+     - -79.4 to +94.4
+   * - ``sci_data[95:85]``
+     - pin capacitance
+     - 0.4 to 0.6
+     - 18.3
+     - one tie-low net
+
+Each figure is the largest value of its table, over the slews and loads that the table spans, and the range
+runs over the pins of the interface (``python3 scripts/compare_models.py --by-interface
+views/eco1/pscch_top_ss.lib views/1ghz/pscch_top_ss.lib``, and ``_ff``). Every arc moves, because the
+layout is new. The ``sci_ready`` setup falls by about 250 ps, as the pin now loads only six registers through
+one select each, and its hold grows by 44 to 58 ps for the same reason. A top that meets the 1.1 model at
+``sci_ready`` with less than 58 ps of hold to spare at SS (34 ps at FF) must be checked against the 1.2
+model. Bits 95:85 of ``sci_data``, always zero, now come from one tie-low cell shared by the eleven pins, so
+each of them shows that net's 18.3 fF.
+
+.. list-table:: Clock arrival at the port registers, release 1.2 (``make grade-checks``, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 515
+     - 309.1 (1.0: 288.8)
+     - 40.4 (1.0: 26.5)
+   * - ``clk_cfg``
+     - SS
+     - 73
+     - 303.6
+     - 4.6
+   * - ``clk_core``
+     - FF
+     - 515
+     - 173.0 (1.0: 163.4)
+     - 36.9 (1.0: 17.4)
+   * - ``clk_cfg``
+     - FF
+     - 73
+     - 157.9
+     - 4.3
+
+The tree of the grade is about 20 ps deeper at SS than 1.0's, and the top must balance its own tree to the
+1.2 arrival when it takes this grade.
+
+On the workload at 1 GHz and TT the grade draws 57.8 mW, 45.5 mW of it in the macros with the specification's
+macro powers scaled to 1 GHz (2.36, 1.42 and 0.59 mW), and 1.32 mW of leakage. The standard cells leak
+30.96 uW at TT after recovery, 54.34 uW before. The grid is 1.0's with a VDD M9 strap along the east edge and
+M8 bars on the VDD pins of the path banks and the survivor memory (``runs/r16_1ghz_grid.rst``). Its feed points
+are the same bump array, with the edge strap under the edge pads (``scripts/power_sources.py --strap-width
+0.6``).
+
+.. list-table:: Release 1.2 against 1.0 (R16 sign-off; 1.0 from R12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.2
+   * - Static drop, VDD
+     - 2.25% (15.8 mV) at ``u_decoder.u_bank_2``
+     - 0.94% (6.6 mV) at a clock buffer beside ``u_decoder.u_bank_3``
+   * - Static drop, VSS
+     - 1.46% (10.2 mV) at ``u_decoder.u_bank_2``
+     - 1.71% (12.0 mV) at ``u_decoder.u_bank_2``
+   * - Power on the workload, TT
+     - 49.3 mW at 850 MHz
+     - 57.8 mW at 1 GHz
+   * - Vt mix of the standard cells
+     - SLVT 1.8%, LVT 4.9%, RVT 93.3%
+     - SLVT 2.8%, LVT 5.8%, RVT 91.4%
+   * - Placed standard cells
+     - 68,866
+     - 69,462

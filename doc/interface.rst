@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - south
-     - Core clock, 850 MHz
+     - Core clock, 850 MHz (1 GHz in release 1.2)
    * - ``clk_cfg``
      - in
      - 1
@@ -410,3 +410,58 @@ records.
    * - Scheduler stall (``sci_ready`` low)
      - the queue fills, then the extractor and the decoder wait; no record is lost or reordered; beats keep
        flowing until the LLR buffer's slot is closed
+
+The 1 GHz grade
+---------------
+
+Release 1.2 is a speed grade with the function of release 1.1 and ``clk_core`` at 1 GHz. Its ports, pins and
+pin order are those listed above, and its budgets count in time, so the budgets of the records, samples and
+register port are those of 1.0. The valid/ready rule, the end-of-slot rules of bit 84, the record layout and
+the registers are unchanged, and bits 95:85 of ``sci_data`` stay zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.0 and 1.1
+     - Release 1.2
+   * - ``clk_core``
+     - 850 MHz (1,176 ps)
+     - 1 GHz (1,000 ps)
+   * - ``clk_cfg``
+     - 200 MHz
+     - 200 MHz
+   * - Budget of the samples, ``s_axis_tready`` included
+     - 470 ps
+     - 470 ps
+   * - Budget of the records, ``sci_ready`` included
+     - 590 ps
+     - 590 ps
+   * - Budget of the register port
+     - 2.0 ns
+     - 2.0 ns
+   * - Budget of ``scan_in``, ``scan_out`` and the reset inputs (40% of the period)
+     - 470 ps
+     - 400 ps
+   * - Maximum delay of a crossing, or from a reset pin to its synchronizers
+     - 1,176 ps
+     - 1,000 ps
+
+The grade's output queue keeps its four entries in place. Each entry is written through its own clock gate,
+which only a push to that entry opens, and the port shows the entry under a read pointer. ``sci_ready``
+loads only the read pointer, the queue level and ``sci_valid``, each through one 2:1 select between values
+computed from registers and the push, so it reaches no clock gate. The queue is full when its level reaches
+four (level bit 2), and ``STATUS`` bits 14:12 show the same level as before. The pulses that count a record
+into ``RECORDS`` come one cycle after the transfer, as in 1.1, from the read pointer differing from its value
+of the cycle before. A push never writes the entry under the read pointer while ``sci_valid`` is high, so
+``sci_data`` stays stable under a stall.
+
+What ``sci_data`` shows while ``sci_valid`` is low does change. The rules above promise nothing for that
+case. In 1.0 and 1.1 the port shows entry 0 of a shifting queue, and the shift fills the emptied entries with
+zeros, so ``sci_data`` reads zero whenever ``sci_valid`` is low. In the grade the port shows the entry under
+the read pointer, which in an empty queue is the entry that the next push will write. It still holds the
+fourth most recent record taken, bit 84 included, or zero while fewer than four records have been taken since
+a core reset. For example, once records A to E have been taken after a core reset, the port shows B until the
+next push. A scheduler that follows the valid/ready rule sees no difference, and no rule changes. A monitor or
+assertion that expects zero on ``sci_data`` while ``sci_valid`` is low holds only for 1.0 and 1.1.

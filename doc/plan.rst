@@ -6,8 +6,8 @@ frequency-domain samples of up to four sidelink carriers at 30 kHz subcarrier sp
 the channel of every PSCCH candidate from its own DMRS, combines the two receive antennas, demaps and
 descrambles the QPSK symbols, decodes the polar code with a CRC-aided list decoder and hands one 96-bit record
 per candidate to the PSSCH scheduler. It is hardened as one flat ASAP7 block (level ``pscch``, top
-``pscch_top``) that runs on the modem DSP clock ``clk_core`` at 850 MHz, with a register port on its own
-200 MHz clock ``clk_cfg``.
+``pscch_top``) that runs on the modem DSP clock ``clk_core`` at 850 MHz (1 GHz in the grade of release 1.2),
+with a register port on its own 200 MHz clock ``clk_cfg``.
 
 The ports, registers and handshakes are specified in the interface specification (``doc/interface.rst``).
 This document describes what the block computes, how the units share the work, and the sizes and margins of
@@ -540,3 +540,308 @@ The ECO configuration (``signoff/pscch_eco1.toml``) holds the frozen figures to 
    * - Setup and hold slack, both modes, SS and FF
      - at least +31.261 ps and +18.526 ps
      - release 1.0's figures in ``runs/signoff.csv``, so no margin is given away
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+Release 1.2 is a speed grade of the block for a modem whose DSP clock runs at 1 GHz. It has the function of
+release 1.1, end-of-slot flag included, and runs ``clk_core`` at 1,000 ps instead of 1,176 ps. The die, the
+signal pins and their order are those of release 1.0, so the modem top can place either grade in the same
+spot and wire it the same way. Every other target of the block stands: the port budgets in nanoseconds, the
+crossing bounds of one core period, the static drop limit, the Vt mix after leakage recovery, the deadline in
+cycles, the 16 balanced scan chains and the layer rules with every third M7 track left to the top.
+
+The figures below name their run. R12 is the released 1.0 layout, R14 the routed 1.0 layout timed with the
+grade's constraints, R15 the grade's first layout with the synthesis and source checks that it starts
+from, and R16 the grade's final layout with its own grid.
+
+Timed at SS with the grade's constraints, the routed 1.0 layout fails 2,406 endpoints, with a WNS of
+-148.8 ps and a TNS of -125.8 ns (R14, ``scripts/timing_by_unit.tcl`` and ``scripts/endpoint_units.py``).
+
+.. list-table:: Failing endpoints of the 1.0 layout at 1,000 ps, SS (R14)
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Worst slack (ps)
+   * - ``u_frontend.u_intake``
+     - 716
+     - -148.8
+   * - ``u_frontend.u_chest``
+     - 175
+     - -148.4
+   * - ``u_frontend.u_mmse``
+     - 73
+     - -143.9
+   * - ``u_extractor.u_sci_queue``
+     - 391
+     - -120.8
+   * - ``u_decoder`` path banks ``g_path[0]`` to ``g_path[3]``
+     - 971 (245, 244, 242, 240)
+     - -114.9
+   * - ``u_decoder`` control
+     - 60
+     - -83.3
+   * - ``u_decoder.u_sort``
+     - 14
+     - -47.6
+   * - ``u_loader``
+     - 6
+     - -29.6
+
+The worst register paths end in chains of full-adder cells: the channel-estimation correlator (``corr_q``),
+the MMSE partial products and the intake's address (``tok_addr``). At 850 MHz synthesis could build those
+sums as ripple carries, and at 1 GHz it must build them wide and fast, which is a matter of synthesis
+settings. The queue fails for another reason. Its failing paths start at ``sci_ready``, and no mapping of the
+1.0 queue fits in the time that this port leaves at 1,000 ps. The grade is therefore a new implementation
+from RTL: the released RTL with ECO 1's patch (``eco/eco1/rtl.patch``) and the grade's own
+(``grade/1ghz/rtl.patch``), synthesized with ``tools/synth_1ghz.tcl`` and laid out with
+``flow/1ghz/config.mk`` and ``flow/1ghz/floorplan.tcl``. make builds it in ``build/1ghz/`` (``make
+grade-STAGE``, for example ``make grade-synth``), and sign-off reads ``signoff/pscch_1ghz.toml`` with the
+locked limits in ``signoff/pscch_1ghz.limits.toml``.
+
+RTL
+~~~
+
+The 1.0 queue shifts its entries towards the head on every pop, so the pop (``entry_valid[0] && sci_ready``)
+selects the next value of every entry register, of the level and of the statistics pulses. On the 1.0 layout
+at 1,000 ps, ``scripts/sci_ready_paths.tcl`` finds 393 endpoints behind ``sci_ready``, with a worst setup of
+-127.9 ps at SS and a worst hold of +54.0 ps at FF (R14). The queue's single clock gate is not among them.
+Its enable is ``push | entry_valid[0] | record_accepted``, all registers or the push, with +244.0 ps of setup
+slack and no path from ``sci_ready`` (R14). The port leaves about 200 ps of logic in front of a register
+(Port budgets below). That holds one select, but not the pop's fan-out to the selects of 388 registers.
+
+The grade's queue holds its four entries in place. A push writes the entry under the write pointer through
+that entry's own clock gate, which only a push to that entry opens, and the port shows the entry under the
+read pointer. ``sci_ready`` loads only the read pointer, the level and ``sci_valid``, each through one 2:1
+select between two next values that are computed from registers and the push before it arrives, so no clock
+gate enable depends on it. Registering the read pointer alone would not be enough. Entries that still shift,
+or a gate that the pop opens, keep ``sci_ready`` in front of hundreds of selects or of a clock-gating check,
+and the gate's clock arrives ahead of the registers' and leaves even less time (Design review, row G1).
+
+.. list-table:: Output queue of the grade (``pscch_sci_queue``)
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Register
+     - Bits
+     - Next value
+   * - ``g_entry[i].record`` (i = 0 to 3)
+     - 85
+     - the pushed record with the end-of-slot flag in bit 84, on a push while ``write_pointer`` is i
+   * - ``write_pointer``
+     - 2
+     - plus one on a push
+   * - ``read_pointer``
+     - 2
+     - plus ``sci_valid`` when ``sci_ready`` is high, else held
+   * - ``queue_level``
+     - 3
+     - level + push - ``sci_valid`` when ``sci_ready`` is high, else level + push
+   * - ``sci_valid``
+     - 1
+     - level > 1 or push when ``sci_ready`` is high, else ``sci_valid`` or push
+   * - ``previous_read_pointer``
+     - 2
+     - ``read_pointer``, every cycle
+
+``sci_data`` is the entry under ``read_pointer`` with bits 95:85 at zero, which are not stored, so the entries
+hold 340 bits where the 1.0 queue held 384. A core reset clears every register of the table, the entries
+through their gates, which the reset opens. ``full`` is bit 2 of the level. The pulses ``record_accepted``,
+``record_crc_ok`` and ``record_crc_fail`` come from ``read_pointer`` differing from ``previous_read_pointer``
+and from bit 55 of the entry under ``previous_read_pointer``, so they follow a transfer by one cycle as in
+1.1, which the end-of-slot flag and the ``RECORDS`` counters rely on. The popped entry still holds its record
+in that cycle, because the extractor never pushes into a full queue.
+
+The patch also pads three reads whose index can pass the end of its vector: the incomplete mask by
+subchannel in the sequencer (10 bits, padded to 16), the LLR pairs of a word in the loader (9 pairs, padded
+to 16, with pair 9 at zero in place of the compare for a request that starts on pair 8) and the path bits by
+position in the extractor (68 bits, padded to 128). Every index that the design produces reads as before,
+and any other index now reads zero in the simulator and in synthesis alike.
+
+Synthesis
+~~~~~~~~~
+
+``tools/synth_1ghz.tcl`` maps at SS with RVT first and LVT and SLVT allowed, keeps flops and latches RVT and
+keeps every register with its RTL name and polarity, as 1.0's script does. Three settings differ, and each
+answers a report of the grade's first synthesis tries (R15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Reason
+   * - Clock latency 0 on ``clk_core`` and ``clk_cfg``
+     - With its own clock-tree estimate synthesis counted a tree of about 157 ps against the SCI outputs,
+       while the port budgets count from the registers' mean clock arrival. The first try missed the clock by
+       154 ps, all of it on ``read_pointer`` to ``sci_data``, and then aimed the whole clock at what was in
+       reach. With zero latency the clock was met with 1 ps to spare by the estimate.
+   * - Late derate of 1.10 on cells and nets, 5% over layout's
+     - The carry networks of the long sums are built wide (parallel prefix) and their cones take LVT and
+       SLVT, rather than closing on the estimate with ripple carries that layout then misses. The estimate
+       lists the sums that it builds whole, radix-4 products of 26 x 9, 26 x 8 and 16 x 8 among them, as
+       built for speed.
+   * - High effort
+     - A second build at the sized cells. The clock is met with 4 ps to spare by the estimate.
+
+.. list-table:: Synthesis of 1.0 and of the grade
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 at 1,176 ps (R12)
+     - Grade at 1,000 ps (R15)
+   * - Cells
+     - 59,543
+     - 59,089, of them 11,829 registers
+   * - Standard-cell area
+     - 8,527.8 um2
+     - 8,470.5 um2
+   * - Cells by Vt (RVT, LVT, SLVT)
+     - 87.9%, 6.9%, 5.2%
+     - 79.6%, 13.7%, 6.7%
+
+Layout
+~~~~~~
+
+``flow/1ghz/config.mk`` takes 1.0's layout settings and changes three of them. The flow reads the grade's
+constraints. ``flow/1ghz/floorplan.tcl`` keeps the area count of 1.0's floorplan hook but puts 1.0's core of
+227.664 x 151.200 um in place of a sized one, inside the 1.0 die of 231.984 x 155.520 um, and reports the
+start utilization on its ``pscch grade outline`` line. The power grid is reinforced over the path banks and
+the survivor memory (Power below). Macro placement, pins, the M7 reservation, scan stitching in 16 stripes,
+the clock-tree hook and the 20 ps hold margin are 1.0's, and sign-off compares the pins, their order and the
+outline with 1.0's final layout.
+
+The first layout of the grade (R15) starts at 51.80%. After detailed placement, functional setup with ideal
+clocks is +25.1 ps. The flow's own report shows -84.3 ps there, only from ``scan_en`` to the scan-enable pins,
+before the ``scan_en`` tree is repaired. The flow's constraints leave ``scan_en`` free at 1,000 ps, whereas
+sign-off holds it at 0 in ``func`` and times it at 10 ns in ``shift``. After the clock tree and repair, the
+flow's estimate reads +7.0 ps of setup and +19.5 ps of hold, with 4,304 hold buffers (R15).
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay in nanoseconds, because the neighbours' own delays and the wires across the modem do
+not shrink with the clock. The test ports and reset inputs keep 40% of the period, 400 ps, and the crossings
+between the clocks and the paths from the reset pins to their synchronizers are bounded to one core period,
+1,000 ps. The table gives what each budget leaves inside the block, the period less the budget and the 35 ps
+setup uncertainty, counted from the registers' mean clock arrival.
+
+.. list-table:: Time left in the block, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left at 1,176 ps
+     - Left at 1,000 ps
+   * - Samples, ``s_axis_tready`` included
+     - 470 ps
+     - 671 ps
+     - 495 ps
+   * - Records, ``sci_ready`` included
+     - 590 ps
+     - 551 ps
+     - 375 ps
+   * - Register port (``clk_cfg`` at 5 ns)
+     - 2.0 ns
+     - 2,965 ps
+     - 2,965 ps
+   * - Scan and reset inputs, scan outputs
+     - 40% of the period (470 ps, then 400 ps)
+     - 671 ps
+     - 565 ps
+
+The SCI port is the tight one. The mean clock arrival at the port registers is about 289 ps at SS on 1.0's
+tree (R12), so ``sci_ready`` reaches the pin 289 + 590 = 879 ps after the edge at the clock pin, and the next
+edge reaches the queue at about 1,289 - 35 = 1,254 ps. That leaves 375 ps from the pin to a D pin. The
+minimum input delay is 0 ps, so hold repair puts a delay cell of about 120 ps at the port, which leaves about
+255 ps, and after the wire from the east edge and the register's setup time about 200 ps of logic. In the
+grade that logic is the 2:1 select in front of six registers.
+
+The output side has the same 375 ps, from the read pointer's clock to the ``sci_data`` pins. In 1.1 the pins
+were driven straight from the head entry's registers. In the grade the path runs from ``read_pointer``
+through its fan-out to the 85 selects, one 4:1 select per bit and the output buffer to the east edge.
+``sci_valid`` still leaves from its own register. This is the path on which synthesis with its own tree
+estimate missed, and it is the one to watch in layout.
+
+Power
+~~~~~
+
+The specification's macro powers are for accesses at 850 MHz, and sign-off scales them by 1.176 for the
+grade, to 2.36 mW per 256x128, 1.42 mW per 128x64 and 0.59 mW for the 256x32. The 1.0 layout read a static
+drop of 2.25% on VDD at ``u_decoder.u_bank_2`` (R12). About 1.18 times the power would give about 2.65%
+against the 2.5% limit, while VSS, at 1.46%, would stay inside it. The die and so the bump array are those of
+1.0, and the grid is reinforced over the path banks and the survivor memory as the grade's grid scripts
+describe. The cause lay elsewhere than the plan first assumed. The VDD bumps over the east edge sit 4 um
+off the die, and the last M9 strap under their pads was VSS, so the banks along that edge drew all their
+VDD current sideways through M8 from the bump column 40 um west. The grade adds a VDD M9 strap along the east
+edge under those pads, and M8 bars with V8 cuts along the VDD pins of the path banks and the survivor memory
+(``flow/1ghz/post_pdn_banks.tcl``, ``runs/r16_1ghz_grid.rst``). Nothing is added below M8. The final layout
+reads VDD 0.94% and VSS 1.71% (R16).
+
+Threshold voltage, cells and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis already takes more low-Vt cells than for 1.0 (6.7% SLVT in R15 against 5.2% in R12). We plan for at
+most about 20% SLVT at timing closure, which leaves leakage recovery eight points of room to the
+specification's limits of at most 28% SLVT and at least 35% RVT, reached with setup and hold still met at both
+corners. Recovery brought 1.0 to 1.8% SLVT and 93.3% RVT (R12).
+
+1.0 grew from 59,543 cells in synthesis to 68,866 placed (R12), about 9,300 cells of hold repair, clock tree,
+port buffers and setup repair. The grade starts from 59,089 cells (R15), and we expect about 72,000 placed,
+because setup repair at 1,000 ps and hold repair on the faster cones add more than they did at 850 MHz.
+
+The grade keeps 1.0's outline, whose core started 1.0's netlist at 51.97%. Faster adders and upsizing add
+area, so we expected the grade to start at 52.5% to 53%. It starts at 51.80% (R15), within a point of 52%,
+because the new queue stores 340 bits without shift multiplexers where 1.0 stored 384 bits behind them, and
+that saves more than the faster arithmetic costs (8,470.5 um2 of standard cells in synthesis against 1.0's
+8,527.8 um2). A start above 53% is traced to its source before anything else changes (Design review, row G2).
+
+Deadline and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade changes no cycle of the schedule. The grade's RTL passes all 11 runs of the 1.1 testbench, with the
+workload's deadline figure at 57,408 cycles as for 1.1, and sign-off's bench (15 of 15 items) and coverage
+checks (R15). The bound stays 90,000 cycles, which at 1 GHz is 90 us, less in time than the three
+symbol periods that it stands for at 850 MHz.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Final layout
+   * - Setup slack, both modes, SS
+     - at least 0
+     - +30.6 ps in ``func``, +4.84 ns in ``shift`` (R16)
+   * - Hold slack, both modes, FF
+     - at least 0
+     - +15.96 ps, both modes (R16)
+   * - Setup of every path from ``sci_ready``, SS
+     - at least 0
+     - +42.6 ps, ``queue_level[2]``; six endpoints (R16)
+   * - Hold of every path from ``sci_ready``, FF
+     - at least 0
+     - +31.5 ps, ``sci_valid`` (R16)
+   * - Setup from ``read_pointer`` to ``sci_data``, SS
+     - at least 0
+     - +76.9 ps, ``sci_data[60]`` (R16)
+   * - Static drop, VDD and VSS
+     - at most 2.5% each
+     - 0.94% and 1.71% (R16)
+   * - Vt mix after leakage recovery
+     - SLVT at most 28%, RVT at least 35%
+     - SLVT 2.8%, LVT 5.8%, RVT 91.4% (R16)
+   * - Placed standard cells
+     - about 72,000
+     - 69,462 (R16)
+   * - Start utilization in the 1.0 outline
+     - within a point of 52%
+     - 51.80% (R15)
+   * - Deadline on the workload
+     - at most 90,000 cycles
+     - 57,408 cycles (R15)

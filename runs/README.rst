@@ -155,8 +155,41 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,143
      - 68,933
 
+   * - R14
+     - R12's routed ``base`` layout, grade constraints at 1,000 ps
+     - timing only
+     - -148.8 (layout's extraction, 1,000 ps)
+     - -125,848
+     -
+     -
+     -
+     -
+     -
+   * - R15
+     - 14434e3 to 87749eb (grade, 1.0 grid)
+     - leakage recovery; full sign-off of ``pscch_1ghz``, FAIL (structure, IR)
+     - +31.5 (sign-off, 1,000 ps)
+     - 0
+     - +15.96 (sign-off)
+     - 0
+     - 0
+     - 10,162
+     - 69,463
+   * - R16
+     - 3b4de4d (grade grid)
+     - full sign-off of ``pscch_1ghz``, PASS, recorded
+     - +30.6 (sign-off, 1,000 ps)
+     - 0
+     - +15.96 (sign-off)
+     - 0
+     - 0
+     - 10,162
+     - 69,462
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
-``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run) and ``r13_eco1.rst``
-(R13, ECO 1).
+``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run), ``r13_eco1.rst``
+(R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
+grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off). Rows R14 to
+R16 are timed at 1,000 ps.

@@ -13,6 +13,20 @@ pscch,setup_slack_ns,0.031261
 pscch,synth_cells,59543
 pscch,timed_endpoints,62081
 pscch,wire_length_um,415828
+pscch_1ghz,bench_deadline_cycles,57408
+pscch_1ghz,cell_area_um2,10162.1
+pscch_1ghz,core_area_um2,34422.8
+pscch_1ghz,die_area_um2,36078.2
+pscch_1ghz,excepted_endpoints,830
+pscch_1ghz,exceptions,9
+pscch_1ghz,hold_slack_ns,0.015962
+pscch_1ghz,max_delays_ns,1
+pscch_1ghz,period_ns,1
+pscch_1ghz,power_mw,57.7806
+pscch_1ghz,setup_slack_ns,0.030642
+pscch_1ghz,synth_cells,59079
+pscch_1ghz,timed_endpoints,61853
+pscch_1ghz,wire_length_um,415932
 pscch_eco1,bench_deadline_cycles,57408
 pscch_eco1,cell_area_um2,10142.9
 pscch_eco1,core_area_um2,34422.8

@@ -41,15 +41,52 @@ def read_model(path):
     return pins
 
 
+def arc_kind(key):
+    """Setup, hold, clock to output or load, from an arc key of read_model."""
+    if key == "capacitance":
+        return "pin capacitance"
+    for word, kind in (("setup", "setup"), ("hold", "hold"), ("recovery", "recovery"), ("removal", "removal")):
+        if word in key:
+            return kind
+    return "clock to output"
+
+
+def interface(pin):
+    for prefix in ("s_axis_", "sci_", "cfg_", "scan_", "rst_", "clk_"):
+        if pin.startswith(prefix):
+            return prefix + "*"
+    return pin
+
+
+def summary(before, after):
+    """Range of each arc kind over each interface's pins, in both models, with the largest change."""
+    groups = defaultdict(lambda: [[], [], []])
+    for pin in set(before) & set(after):
+        for key in set(before[pin]) & set(after[pin]):
+            group = groups[(interface(pin), arc_kind(key))]
+            group[0].append(before[pin][key])
+            group[1].append(after[pin][key])
+            group[2].append(after[pin][key] - before[pin][key])
+    print(f"{'pins':10} {'arc or load':16} {'before':>18} {'after':>18} {'change':>18}")
+    for (name, kind), (old, new, change) in sorted(groups.items()):
+        print(f"{name:10} {kind:16} {min(old):8.2f} {max(old):8.2f}  {min(new):8.2f} {max(new):8.2f}  "
+              f"{min(change):+8.2f} {max(change):+8.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--threshold", type=float, default=0.5, help="smallest difference listed (ps or fF)")
+    parser.add_argument("--by-interface", action="store_true",
+                        help="give each interface's range of each arc kind instead of every arc")
     args = parser.parse_args()
 
     before = read_model(args.before)
     after = read_model(args.after)
+    if args.by_interface:
+        summary(before, after)
+        return
     rows = []
     for pin in sorted(set(before) | set(after)):
         for key in sorted(set(before.get(pin, {})) | set(after.get(pin, {}))):
