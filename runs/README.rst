@@ -185,11 +185,22 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,162
      - 69,462
+   * - R17
+     - 291533e, clean checkout
+     - release run of ``pscch``, ``pscch_eco1`` and ``pscch_1ghz``, PASS (30, 31 and 31 checks, lock
+       compared, records equal)
+     - +31.3 (1.0, 1.1), +30.6 (1.2)
+     - 0
+     - +18.53, +18.55, +15.96
+     - 0
+     - 0
+     - 10,136, 10,143, 10,162
+     - 68,866, 68,933, 69,462
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
 ``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run), ``r13_eco1.rst``
 (R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
-grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off). Rows R14 to
-R16 are timed at 1,000 ps.
+grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run).
+Rows R14 to R16 are timed at 1,000 ps.

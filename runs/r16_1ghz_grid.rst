@@ -160,3 +160,24 @@ and none is reached from ``sci_ready``. The closest output path is ``read_pointe
 
 Not run on R16: the grid's current density, which sign-off does not judge and ASAP7's LEF has no limit for,
 and any reinforcement of VSS, which has 0.79 points left to the limit.
+
+Release run (R17)
+-----------------
+
+On a clean checkout of 291533e, ``make signoff SIGNOFF_FLAGS=--release`` built the 1.0 and grade layouts side
+by side, then 1.1 on 1.0's, ran the project's checks of all three (``closure-checks``, ``floorplan-check``,
+``xprop``, ``views-check``, ``layer-faults``, ``equivalence-final``, ``scan-sim``, ``eco1-checks`` and
+``grade-checks``, every one passing) and the three sign-offs two at a time, in 134 minutes with at most 30 GB in
+use (sampled once a minute):
+
+.. code-block:: text
+
+   SIGNOFF PASS pscch: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS pscch_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pscch_1ghz: 31 passed; not applicable: antenna, levels, faults
+   pscch sci_ready paths: 6 endpoints, worst setup 34.8 ps at SS, worst hold 36.2 ps at FF; 4 queue clock
+   gates, worst enable setup 296.1 ps at SS, 0 enables reached from sci_ready
+
+Each configuration's record check found all 16 recorded figures equal to ``runs/signoff.csv``, so the grade's
+layout rebuilt from the checkout is R16's. The excerpt of the three reports is
+``signoff/r17_report_excerpt.txt``, made by ``scripts/report_excerpt.py``.

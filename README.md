@@ -4,7 +4,8 @@ Kintampo-PSCCH is the PSCCH blind decoder and first-stage SCI extractor of an NR
 FFT's samples of up to four sidelink carriers (30 kHz, two receive antennas), estimates each candidate's
 channel from its own DMRS, combines the antennas, demaps and descrambles the QPSK symbols, decodes the polar
 code with a CRC-aided list decoder (L = 4) and sends one 96-bit SCI format 1-A record per candidate to the
-PSSCH scheduler. It is one flat ASAP7 block with ten SRAM macros, clocked at 850 MHz.
+PSSCH scheduler. It is one flat ASAP7 block with ten SRAM macros, clocked at 850 MHz, and from release 1.2 also
+at 1 GHz as a second speed grade in the same outline.
 
 Release 1.1 adds the end-of-slot flag in bit 84 of the SCI record, so that the scheduler can tell from the
 record alone which one closes a slot. It was made as an ECO on the signed 1.0 layout: 67 cells beside the
@@ -12,46 +13,54 @@ output queue and on the way from the sequencer, with no cell of 1.0 moved, resiz
 pins, outline, grid, clock tree and scan chains. The released sources stay as they were, and the change is a
 set of patches and an ECO script in `eco/eco1/`.
 
-![Routed layout of release 1.1 (R13)](doc/layout_1.1.png)
+Release 1.2 is the 1 GHz grade: the function of 1.1 with `clk_core` at 1,000 ps, in the die, signal pins and
+pin order of 1.0, so that the modem top can place either grade in the same spot. It is a layout of its own from
+RTL. Its patch in `grade/1ghz/` keeps the SCI queue's entries in place behind a registered read pointer, so
+that `sci_ready` loads only three small registers, and its synthesis builds the long sums with wide carries and
+low-Vt cones. Its grid adds a VDD strap on the east edge and M8 bars over the path banks.
 
-The ECO's cells (red) next to the four bit-84 registers at the east edge, 36 x 36 um:
+![Routed layout of release 1.2, the 1 GHz grade (R16)](doc/layout_1.2.png)
 
-![Cells of ECO 1](doc/eco1_cells.png)
+Pictures of the 1.1 layout and of the ECO's cells are [doc/layout_1.1.png](doc/layout_1.1.png) and
+[doc/eco1_cells.png](doc/eco1_cells.png).
 
-The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 at its end), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
-(release 1.1 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
+The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and release 1.2 at its end), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
+(releases 1.1 and 1.2 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
 are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 and 1.1 are both signed off.** The release commit is 9df4088: on a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts and gave SIGNOFF PASS for `pscch` (30 checks, lock
-compared, figures equal to `runs/signoff.csv`) and for `pscch_eco1` (31 checks, the frozen comparison with 1.0
-among them), with the project's own checks passing on both layouts (R13 release run,
-[signoff/r13_report_excerpt.txt](signoff/r13_report_excerpt.txt)). The 1.0 figures come from the release run of
-R12 on a clean checkout of 4f2c014 ([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), and the
-1.1 figures from the record run of R13 on the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)); the
-R13 release run measured every figure of both that `runs/signoff.csv` records as recorded there.
-The same limits apply to both (`signoff/pscch.limits.toml`, `signoff/pscch_eco1.limits.toml`).
+**Releases 1.0, 1.1 and 1.2 are signed off.** The release commit is 291533e: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the three layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`
+and `pscch_1ghz`, with the lock compared and every recorded figure equal to `runs/signoff.csv`, and with the
+project's own checks passing on all three layouts (R17 release run, 134 minutes, at most 30 GB in use,
+[signoff/r17_report_excerpt.txt](signoff/r17_report_excerpt.txt): `pscch` 30 checks, `pscch_eco1` 31 and
+`pscch_1ghz` 31, the frozen comparisons among them). The 1.0 figures come from the release run of
+R12 on a clean checkout of 4f2c014 ([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), the 1.1
+figures from the record run of R13 on the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)), and the
+1.2 figures from the record run of R16 on the build of 3b4de4d ([runs/r16_1ghz_grid.rst](runs/r16_1ghz_grid.rst)).
+1.0 and 1.1 share one set of limits (`signoff/pscch.limits.toml`, `signoff/pscch_eco1.limits.toml`); 1.2 has
+the same limits with `clk_core` at 1,000 ps and the macro powers scaled to 1 GHz
+(`signoff/pscch_1ghz.limits.toml`).
 
-| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) |
-|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) |
-| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass |
-| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) |
-| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes |
-| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% |
-| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% |
-| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW |
-| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass |
-| Placed cells (estimate) | about 69,000 (first estimate 50,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 |
-| Power on the workload at TT | estimate 40 mW | 49.3 mW | 49.3 mW |
-| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
-| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted |
+| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) |
+|---|---|---|---|---|
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) |
+| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass |
+| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% |
+| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes |
+| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz |
+| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% |
+| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) |
+| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
+| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 |
+| Power on the workload at TT | estimate 40 mW | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz |
+| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
+| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | |
 
 Power and IR include the specification's macro powers on top of the macros' abstract-view power, so they are
 conservative estimates, and every figure that touches the SRAM macros rests on their typical-only abstract
@@ -65,13 +74,17 @@ benches, the self-checking testbench, constraints by mode with the scan enable t
 floorplan, scan, power grid, clock tree, routing, the ECO and leakage-recovery stages, the hand-off views and
 their checks, the integration notes and the full sign-off of 1.0. For 1.1: the RTL patch, the model and its
 vectors, the patched testbench with two more runs, the ECO stage, its views and the full sign-off of
-`pscch_eco1`.
+`pscch_eco1`. For 1.2: the grade's specification and review rows, its RTL patch (the SCI queue and three
+bounded reads), constraints at 1,000 ps, synthesis script, layout in the 1.0 outline with its own grid, views,
+integration notes and the full sign-off of `pscch_1ghz`.
 
-The project's own checks passed on both layouts: the floorplan and scan-chain check (on the placed 1.0 design
-and on the final 1.1 DEF), the routing-layer check with the M7 reservation, the four-state reset check, the
+The project's own checks passed on all three layouts: the floorplan and scan-chain check (on the placed 1.0
+design, on the final 1.1 DEF and on the placed and final 1.2 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
 scan shift simulation through all 16 chains, the port-register clock report, the Vt mix, the abstract and
-timing-model checks, and the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
-`make eco1-checks`).
+timing-model checks, the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
+`make eco1-checks`, `make grade-checks`), and for 1.2 the timing of every path from `sci_ready` with no queue
+clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
+`sci_ready`: `make sci-ready-fault`).
 
 Open: none of the specification's targets. What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
@@ -84,7 +97,11 @@ of the final netlist with the RTL. Four mutants survive the testbench, none of t
 (`doc/design_review.rst`, R21), and none of the drawn mutants falls in the new flag logic, which planted
 faults test instead (`runs/r13_eco1.rst`). The 1.1 timing models differ from 1.0's by up to 8.2 ps on
 `sci_data[84]` and 13 ps on the `sci_ready` hold arc, and the LEF's inner obstructions differ where the new
-cells and wires lie (`doc/integration.rst`, Release 1.1).
+cells and wires lie (`doc/integration.rst`, Release 1.1). The 1.2 views differ from 1.0's in every arc, as a
+new layout does, keep the signal pins and their order, and add an M9 VDD strap on the east edge to the `VDD`
+pin; while `sci_valid` is low, 1.2's `sci_data` shows an old record rather than zero, which no rule covers
+(`doc/interface.rst`, The 1 GHz grade). The VSS drop of 1.2 (1.71%) is now the larger one and lies in the
+macros' own connection.
 
 ## Building and testing
 
@@ -93,13 +110,14 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL and runs the model tests, then runs the sign-off checks of the sources (lock, design, bench,
-coverage, mutants) of both 1.0 and the 1.1 copy, beside synthesis, placement, the placed-design and floorplan
-checks, the equivalence proof of the placed netlist, the early sign-off, the four-state reset check and the
-scan shift simulation. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
+coverage, mutants) of 1.0, the 1.1 copy and the 1.2 copy, beside synthesis, placement, the placed-design and
+floorplan checks, the equivalence proof of the placed netlist, the early sign-off, the four-state reset check
+and the scan shift simulation of both 1.0 and the 1 GHz grade. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
-sources, and `make eco1-synth`, its synthesis), `make views` the hand-off views of both, `make eco1-checks` the
-project's checks of the 1.1 layout, and `make signoff` both layouts and their whole sign-off with the
-project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every stage keys on the
+sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
+`grade-leakage` and so on, in `build/1ghz/`), `make views` the hand-off views of all three, `make eco1-checks`
+and `make grade-checks` the project's checks of the 1.1 and 1.2 layouts, and `make signoff` all three layouts
+and their whole sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every stage keys on the
 content of its inputs, so a rebuild redoes only what changed.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
@@ -114,11 +132,12 @@ which step, are in [tools/README.rst](tools/README.rst).
 | `tb/` | Top-level testbench |
 | `tests/` | Vectors (`cases/`), unit benches, model tests, reset and scan checks, planted faults |
 | `model/` | Reference model, ROM and vector generators |
-| `constraints/` | SDC by mode |
-| `flow/` | Layout configuration and stage scripts |
+| `constraints/` | SDC by mode; the 1 GHz grade's in `constraints/1ghz/` |
+| `flow/` | Layout configuration and stage scripts; the grade's settings and grid in `flow/1ghz/` |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | Sign-off configuration, locked limits, open items and report excerpts |
-| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), and of 1.1 in `views/eco1/` |
+| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), of 1.1 in `views/eco1/` and of 1.2 in `views/1ghz/` |
 | `eco/` | ECO 1: the RTL, testbench and vector patches, the gate module and the layout script |
+| `grade/` | The 1 GHz grade's RTL and design patches, applied after ECO 1's |
 | `tools/` | Tool command lines and notes |
 | `doc/`, `runs/` | Documents and run records |
