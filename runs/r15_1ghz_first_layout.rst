@@ -12,15 +12,25 @@ Synthesis
 
 Three tries decided the synthesis script. Each figure is synthesis's own estimate of the layout.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-   1  1.0's settings at 1,000 ps   FLOW-040  the clock of 1000 ps is missed by 154 ps
-                                   FLOW-042  the clock is out of reach, so gatesyn aims at what is in reach
-                                   latest path read_pointer[0] -> sci_data[28], needed at 100.2 ps
-   2  clock latency 0             FLOW-040  met with 1 ps to spare; latest path z_q -> corr_q (channel
-                                             estimation), a carry that ends in six MAJ cells in a row
-   3  late derate 1.10, high      FLOW-040  59089 cells, 11829 of them registers, area 16794.9; met with
-                                             4 ps to spare; effort 3 stands, effort 2 rates 1.9% worse
+   * - Try
+     - Settings
+     - Synthesis's estimate
+   * - 1
+     - 1.0's settings at 1,000 ps
+     - clock missed by 154 ps, all of it on ``read_pointer[0]`` to ``sci_data[28]`` (needed at 100.2 ps); the
+       clock then taken as out of reach and every path aimed at what was in reach
+   * - 2
+     - clocks at zero latency
+     - clock met with 1 ps to spare; latest path ``z_q`` to ``corr_q`` in channel estimation, whose carry ends
+       in six majority cells in a row
+   * - 3
+     - late derate 1.10, high effort
+     - clock met with 4 ps to spare; 59,089 cells, 11,829 of them registers, 16,794.9 um2 with the macros;
+       the high-effort build kept, the medium one rated 1.9% worse
 
 The first try counted a clock tree of about 157 ps against the SCI outputs, because synthesis takes port
 delays from the clock's source while the constraints take them from the registers' mean arrival. It then
