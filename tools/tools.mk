@@ -119,3 +119,8 @@ CHECK_TIMING_MODEL = status=0; ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES="$(3)" MOD
 SCI_READY_PATHS = ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/sci_ready_paths.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
 	grep '^pscch sci_ready paths' $(4)
+
+# Clock at the memory clock pins and timing at the memory inputs, one corner: $(call MEMORY_CLOCK_PINS,ODB,SPEF,CORNER,LOG)
+MEMORY_CLOCK_PINS = LAYOUT=$(1) SPEF_FILE=$(2) CORNER=$(3) SDC_FILE=constraints/pscch_func.sdc \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/memory_clock_pins.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
+	grep '^pscch memory clock' $(4)
