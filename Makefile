@@ -36,6 +36,15 @@ SYNTH_SCRIPT := tools/synth_$(GRADE).tcl
 SIGNOFF_CONFIG := signoff/pscch_$(GRADE).toml
 VIEWS := $(BUILD)/views_$(GRADE)
 endif
+# Release 1.3 (lowpower) keeps 1.0's constraints at 1,176 ps and 1.0's synthesis script, and takes the 1 GHz
+# grade's floorplan script, which puts the 1.0 outline in place of one sized from the netlist.
+ifeq ($(GRADE),lowpower)
+SYNTH_SDC := constraints/pscch_func.sdc
+FLOW_SDC := constraints/pscch_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/*) flow/1ghz/floorplan.tcl)
+SYNTH_SCRIPT := tools/synth.tcl
+endif
 SHIFT_SDC := constraints/pscch_shift.sdc
 RESULTS := $(FLOW_DIR)/results/asap7/pscch/base
 LOGS := $(FLOW_DIR)/logs/asap7/pscch/base
@@ -55,7 +64,7 @@ BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 BENCH_TIMESCALE := $(call design,d["bench"].get("timescale") or "1ns/1ps")
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
-MODEL_FILES := $(wildcard sim/*.sv)
+MODEL_FILES := $(wildcard sim/*.sv) $(if $(filter lowpower,$(GRADE)),$(wildcard lowpower/sim/*.sv))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_STAGE ?= 3_3_place_gp
@@ -63,7 +72,7 @@ PLACED_STAGE ?= 3_3_place_gp
 include tools/tools.mk
 include tools/sim.mk
 
-PHONY_EXTRA := model-tests sources sources-eco1 sources-1ghz floorplan-check ci-flow
+PHONY_EXTRA := model-tests sources sources-eco1 sources-1ghz sources-lowpower floorplan-check ci-flow
 .PHONY: $(PHONY_EXTRA) all rtl lint bench synth floorplan gplace place cts route finish checks early equivalence ci signoff versions clean FORCE
 all: place
 
@@ -224,6 +233,7 @@ views:
 	$(MAKE) --no-print-directory views-layout
 	$(MAKE) --no-print-directory views-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
 	$(MAKE) --no-print-directory grade-views-layout
+	$(MAKE) --no-print-directory lowpower-views-layout
 
 views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
@@ -250,6 +260,7 @@ views-check:
 	$(MAKE) --no-print-directory views-check-layout
 	$(MAKE) --no-print-directory views-check-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
 	$(MAKE) --no-print-directory grade-views-check-layout
+	$(MAKE) --no-print-directory lowpower-views-check-layout
 
 views-check-layout:
 	mkdir -p $(VIEW_WORK)
@@ -505,14 +516,60 @@ sci-ready-fault-run:
 	fi
 	grep -m 1 'has sci_ready in its enable cone' $(SCI_READY_FAULT)/check.log
 
+# Release 1.3, power recovered at 850 MHz: the grade's sources (eco/eco1/ and grade/1ghz/ on the released
+# ones) with lowpower/ applied, in a copy of their own. Every stage is a stage of this Makefile run with
+# GRADE=lowpower (lowpower-synth, lowpower-place, lowpower-leakage and so on), in build/lowpower.
+LOWPOWER_SRC := $(BUILD)/lowpower/src
+LOWPOWER_PATCHES := lowpower/series $(wildcard lowpower/*.patch)
+LOWPOWER_MAKE = $(MAKE) --no-print-directory GRADE=lowpower
+LOWPOWER_RESULTS := $(BUILD)/lowpower/flow/results/asap7/pscch/leakage
+.PHONY: lowpower-src lowpower-checks
+
+lowpower-src: $(LOWPOWER_SRC)/design.json
+
+$(KEYS)/lowpower_src.key: FORCE
+	$(call content_key,design.json $(RELEASED_RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) scripts/eco_copy.py,lowpower)
+
+$(LOWPOWER_SRC)/design.json: $(KEYS)/lowpower_src.key
+	python3 scripts/eco_copy.py eco/$(ECO1) grade/1ghz lowpower $(LOWPOWER_SRC)
+
+lowpower-%: lowpower-src
+	$(LOWPOWER_MAKE) $*
+
+# The project's own checks of the revision's final layout: floorplan and scan targets on the placed and the
+# final DEF, Vt mix, routing layers and the M7 tracks, clock arrival at the port registers, the four-state
+# reset check of the revision's RTL and final netlist, the equivalence proof of that netlist with the RTL,
+# the scan shift simulation through every chain, and the clock at the memory pins against release 1.0's
+lowpower-checks: lowpower-leakage $(LEAKAGE_RESULTS)/6_final.gds
+	$(LOWPOWER_MAKE) closure-checks floorplan-check
+	python3 scripts/check_floorplan.py $(LOWPOWER_RESULTS)/6_final.def --config flow/lowpower/config.mk --routed
+	$(LOWPOWER_MAKE) xprop XPROP_NETLIST=$(LOWPOWER_RESULTS)/6_final.v
+	$(LOWPOWER_MAKE) equivalence-final
+	$(LOWPOWER_MAKE) scan-sim SCAN_DEF=$(LOWPOWER_RESULTS)/6_final.def
+	$(LOWPOWER_MAKE) layer-faults
+	$(MAKE) --no-print-directory memory-clocks
+
+# Clock arrival at every memory clock pin and hold and setup at the memory inputs, one corner a session,
+# for the 1.0 and the 1.3 final layouts
+MEMORY_CLOCKS := $(BUILD)/lowpower/memory_clocks
+.PHONY: memory-clocks
+
+memory-clocks: $(LEAKAGE_RESULTS)/6_final.gds
+	mkdir -p $(MEMORY_CLOCKS)
+	for corner in SS FF; do \
+	  $(call MEMORY_CLOCK_PINS,$(LEAKAGE_RESULTS)/6_final.odb,$(LEAKAGE_RESULTS)/6_final.spef,$$corner,$(MEMORY_CLOCKS)/1.0_$$corner.log); \
+	  $(call MEMORY_CLOCK_PINS,$(LOWPOWER_RESULTS)/6_final.odb,$(LOWPOWER_RESULTS)/6_final.spef,$$corner,$(MEMORY_CLOCKS)/1.3_$$corner.log); \
+	done
+
 # Layout pictures for the README and run records: the whole 1.1 and 1.2 layouts, and the cells of the
 # ECO's corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 .PHONY: pictures
 
-pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage
+pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage
 	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(LOWPOWER_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.3.png,0.375)
 	$(call PICTURE,$(ECO1_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.1.png,0.375)
 	$(call PICTURE,$(GRADE_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.2.png,0.375)
 	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(BUILD)/pictures/eco1_cells.png --lef-dir $(KIT_LEF) \
@@ -532,6 +589,9 @@ sources-eco1: $(ECO1_SRC)/design.json
 
 sources-1ghz: $(GRADE_SRC)/design.json
 	signoff run -j $(THREADS) signoff/pscch_1ghz.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_1ghz
+
+sources-lowpower: $(LOWPOWER_SRC)/design.json
+	signoff run -j $(THREADS) signoff/pscch_lowpower.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_lowpower
 
 # Floorplan and scan targets on the legalized placement
 floorplan-check: $(RESULTS)/3_place.odb
@@ -555,10 +615,12 @@ layer-faults: $(RESULTS)/3_place.odb
 	rm $(LAYER_FAULTS)/stack_on_reserved_track.def
 	@echo "every bad layout was caught"
 
-# Continuous integration: the sources' sign-off checks of 1.0, 1.1 and the 1 GHz grade beside the flows of
-# 1.0 and the grade through global placement and their checks, which share no files, so the five run at once.
-ci: rtl model-tests grade-src
-	$(MAKE) -j5 sources sources-eco1 sources-1ghz ci-flow grade-ci-flow
+# Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade and release 1.3 beside the
+# flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so the
+# seven run at once.
+ci: rtl model-tests grade-src lowpower-src
+	$(MAKE) lowpower-rtl
+	$(MAKE) -j7 sources sources-eco1 sources-1ghz sources-lowpower ci-flow grade-ci-flow lowpower-ci-flow
 
 ci-flow:
 	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
@@ -572,20 +634,20 @@ signoff: signoff-layouts closure-checks floorplan-check xprop views
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	$(MAKE) -k -j2 eco1-checks grade-checks || status=1; \
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz || status=1; \
+	$(MAKE) -k -j3 eco1-checks grade-checks lowpower-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower || status=1; \
 	exit $$status
 
-# The final layouts of 1.0 and of the grade share no files, so they are built side by side.
+# The final layouts of 1.0, the grade and 1.3 share no files, so they are built side by side.
 .PHONY: signoff-layouts
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j2 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage
+	$(MAKE) --no-print-directory -j3 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage lowpower-leakage
 
 # The configurations write to folders of their own, so two runs go side by side (three would not fit in
 # memory), except when they record: each would then write runs/signoff.csv.
 SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
-.PHONY: signoff-released signoff-eco1 signoff-1ghz
+.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower
 
 signoff-released:
 	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
@@ -595,6 +657,9 @@ signoff-eco1: $(ECO1_SYNTH_NETLIST)
 
 signoff-1ghz: grade-synth
 	signoff run -j $(THREADS) signoff/pscch_1ghz.toml $(SIGNOFF_FLAGS)
+
+signoff-lowpower: lowpower-synth
+	signoff run -j $(THREADS) signoff/pscch_lowpower.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)
