@@ -1,8 +1,8 @@
 # Clock at every memory clock pin, and hold and setup at the memories' inputs, for one corner
 # (LAYOUT, SDC_FILE, CORNER, SPEF_FILE). Each line names a memory clock pin, the cell that drives it, its
-# arrival and slew, the clock arrival of the register that launches the worst hold path into that
-# memory's inputs, the lead of the memory pin over that register, and the worst hold and setup slack at
-# the memory's inputs. A memory without a timed input or clock pin stops the script with an error.
+# arrival and slew, the mean clock arrival of the registers that launch into that memory's inputs, the lead
+# of the memory pin over that mean, and the worst hold and setup slack at the memory's inputs. A memory
+# without a timed input, a launching register or a clock pin stops the script with an error.
 
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
 set memories {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32}
@@ -55,12 +55,20 @@ foreach inst [get_cells $macros] {
   }
   set hold_slack [expr {[get_property [lindex $hold 0] slack]}]
   set setup_slack [expr {[get_property [lindex $setup 0] slack]}]
-  set start [get_property [lindex $hold 0] startpoint]
-  set launch [expr {[get_property $start arrival_max_rise]}]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend arrivals [get_property $start arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "pscch memory clocks: no register launches into $name"
+  }
+  set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   foreach pin $clocks {
     set arrival [expr {[get_property $pin arrival_max_rise]}]
     set slew [expr {[get_property $pin slew_max_rise]}]
-    puts [format "pscch memory clock %s: %-38s from %-22s at %6.1f ps, slew %5.1f ps; launch %6.1f ps, lead %6.1f ps; hold %6.1f ps, setup %6.1f ps at the inputs" \
+    puts [format "pscch memory clock %s: %-38s from %-22s at %6.1f ps, slew %5.1f ps; launching registers %6.1f ps, lead %6.1f ps; hold %6.1f ps, setup %6.1f ps at the inputs" \
       $::env(CORNER) [get_full_name $pin] [driver_cell $pin] $arrival $slew $launch [expr {$launch - $arrival}] $hold_slack $setup_slack]
     incr count
   }

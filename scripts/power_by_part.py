@@ -121,6 +121,7 @@ def main():
 
     parts = defaultdict(float)
     registers = defaultdict(float)
+    flops = defaultdict(int)
     macro_counts = defaultdict(int)
     lines = (args.run / "power/instances.tsv").read_text().splitlines()
     if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -144,6 +145,7 @@ def main():
         elif groups.get(name) == "sequential":
             parts["Registers"] += total
             registers[register_unit(name)] += total
+            flops[register_unit(name)] += 1
         else:
             parts["Other logic"] += total
     missing = [name for name in groups if name not in seen]
@@ -162,9 +164,9 @@ def main():
     for name in order:
         print(f"  {name:32s} {parts[name]:7.2f} mW")
     print(f"  {'Sum':32s} {summed:7.2f} mW (sign-off's total {total_mw:.2f} mW)")
-    print("Registers by unit")
+    print("Registers by unit: power, flops and latches, power per flop")
     for unit, value in sorted(registers.items(), key=lambda item: -item[1]):
-        print(f"  {unit:32s} {value:7.2f} mW")
+        print(f"  {unit:32s} {value:7.2f} mW {flops[unit]:6d} {1e3 * value / flops[unit]:6.2f} uW")
 
     pins = read_activity(args.run / "activity/activity.tcl", args.frequency_mhz * 1e6)
     clocks = [name for name in pins if re.search(r"clk$", name)]

@@ -34,14 +34,15 @@ estimate_parasitics -placement
 
 # Memory clock gates on the register tree
 # Each gate goes just outside its memory's pin edge, where detailed placement legalizes it, and hangs on
-# the net of its branch that brings the memory pin closest to 50 ps ahead of the mean arrival of the
-# branch's registers, the lead of release 1.0's memory pins. The gate's own delay is first taken as 90 ps
+# the net of its branch that brings the memory pin closest to 50 ps ahead of the mean clock arrival of the
+# registers that launch into the memory's inputs, the lead of release 1.0's memory pins. The gate's own delay is first taken as 90 ps
 # (an ICGx4 into a memory pin at SS) to rank the nets by arrival; the four best ranked, and the branch's
 # root, are then tried in turn with the gate in place, and the one whose memory pin arrives nearest the
-# aim is kept, an early pin before a late one.
+# aim is kept, an early pin before a late one, and none with a slow slew at the gate.
 set lead 50.0
 set first_delay 90.0
 set tries 4
+set max_gate_slew 200.0
 set gates {}
 foreach entry $::memory_gates {
   lassign $entry inst_name pin_name gate_name parent_name
@@ -53,17 +54,18 @@ foreach entry $::memory_gates {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set nets [gate_branch_nets $root]
+
+  # The registers that launch into the memory's inputs, and their mean clock arrival
+  set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+  set data_inputs [lmap pin $inputs {expr {[get_property $pin is_clock] ? [continue] : $pin}}]
   set register_arrivals {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set pin [sta::db_to_sta_pin $iterm]
-      if {[$iterm isInputSignal] && [get_property $pin is_register_clock]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
-      }
+  foreach start [get_fanin -to $data_inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend register_arrivals [get_property $start arrival_max_rise]
     }
   }
   if {[llength $register_arrivals] == 0} {
-    utl::error FLW 22 "the branch of $parent_name, which clocks $gate_name, has no register."
+    utl::error FLW 22 "no register launches into $inst_name."
   }
   set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
@@ -108,9 +110,16 @@ foreach entry $gates {
     hang_gate $gate $net
     estimate_parasitics -placement
     set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-    # A late pin costs hold at every memory input; an early one only setup into the memory
+    set slew [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] slew_max_rise]
+    # A late pin costs hold at every memory input; an early one only setup into the memory. A net whose
+    # slew at the gate's clock pin passes 200 ps, such as the clock port's own net, is taken only if no
+    # other is tried: the clock pins' limit is 320 ps at SS.
     set score [expr {$arrival > $aim ? 2.0 * ($arrival - $aim) : $aim - $arrival}]
-    puts [format "pscch clock: try %-44s on %-28s pin at %6.1f ps, aim %6.1f ps" [$gate getName] [$net getName] $arrival $aim]
+    if {$slew > $max_gate_slew} {
+      set score [expr {$score + 1e6}]
+    }
+    puts [format "pscch clock: try %-44s on %-28s pin at %6.1f ps, aim %6.1f ps, slew at the gate %5.1f ps" \
+      [$gate getName] [$net getName] $arrival $aim $slew]
     if {$score < $best_score} {
       set best $net
       set best_score $score
@@ -127,7 +136,7 @@ foreach entry $gates {
   set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
   set gate_arrival [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] arrival_max_rise]
   set slew [get_property [get_pins $inst_name/$pin_name] slew_max_rise]
-  puts [format "pscch clock: %-34s %-5s gate %-44s on %-28s delay %5.1f ps, pin at %6.1f ps (slew %5.1f), registers' mean %6.1f ps, lead %5.1f ps" \
+  puts [format "pscch clock: %-34s %-5s gate %-44s on %-28s delay %5.1f ps, pin at %6.1f ps (slew %5.1f), launching registers' mean %6.1f ps, lead %5.1f ps" \
     $inst_name $pin_name [$gate getName] [[[$gate findITerm CLK] getNet] getName] [expr {$arrival - $gate_arrival}] $arrival $slew $mean [expr {$mean - $arrival}]]
 }
 
