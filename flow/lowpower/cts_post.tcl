@@ -37,8 +37,9 @@ estimate_parasitics -placement
 # the net of its branch that brings the memory pin closest to 50 ps ahead of the mean clock arrival of the
 # registers that launch into the memory's inputs, the lead of release 1.0's memory pins. The gate's own delay is first taken as 90 ps
 # (an ICGx4 into a memory pin at SS) to rank the nets by arrival; the four best ranked, and the branch's
-# root, are then tried in turn with the gate in place, and the one whose memory pin arrives nearest the
-# aim is kept, an early pin before a late one, and none with a slow slew at the gate.
+# root unless it is a clock port's net, are then tried in turn with the gate in place, and the one whose
+# memory pin arrives nearest the aim is kept, an early pin before a late one, and none with a slow slew at
+# the gate.
 set lead 50.0
 set first_delay 90.0
 set tries 4
@@ -82,6 +83,8 @@ foreach entry $::memory_gates {
   lappend gates [list $inst_name $pin_name $gate $root $nets $mean]
 }
 
+set port_nets [lmap bterm [$block getBTerms] {expr {[$bterm getNet] eq "NULL" ? [continue] : [$bterm getNet]}}]
+
 proc hang_gate {gate net} {
   set clock_iterm [$gate findITerm CLK]
   if {[$clock_iterm getNet] ne "NULL"} {
@@ -104,6 +107,11 @@ foreach entry $gates {
   if {[lsearch -exact $candidates $root] < 0} {
     lappend candidates $root
   }
+  # A clock port's own net is left to the top's driver: a gate there would add its wire to the port's load
+  set candidates [lmap net $candidates {expr {$net in $port_nets ? [continue] : $net}}]
+  if {[llength $candidates] == 0} {
+    utl::error FLW 23 "no net of the tree is left to try for [$gate getName]."
+  }
   set best ""
   set best_score 1e9
   foreach net $candidates {
@@ -112,8 +120,8 @@ foreach entry $gates {
     set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
     set slew [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] slew_max_rise]
     # A late pin costs hold at every memory input; an early one only setup into the memory. A net whose
-    # slew at the gate's clock pin passes 200 ps, such as the clock port's own net, is taken only if no
-    # other is tried: the clock pins' limit is 320 ps at SS.
+    # slew at the gate's clock pin passes 200 ps is taken only if no other is tried: the clock pins' limit
+    # is 320 ps at SS.
     set score [expr {$arrival > $aim ? 2.0 * ($arrival - $aim) : $aim - $arrival}]
     if {$slew > $max_gate_slew} {
       set score [expr {$score + 1e6}]
