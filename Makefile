@@ -94,7 +94,7 @@ rtl lint:
 bench:
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no testbench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \

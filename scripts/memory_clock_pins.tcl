@@ -76,4 +76,20 @@ foreach inst [get_cells $macros] {
 if {$count == 0} {
   error "pscch memory clocks: no memory clock pin found"
 }
+
+# Enables of the memory and read-data gates: worst setup and hold slack at their ENA pins
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set enables {}
+foreach gate $gates {
+  if {[regexp {\.u_(read|write|macro|data)_gate\.u_icg$} [get_full_name $gate]]} {
+    lappend enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  }
+}
+if {[llength $enables] > 0} {
+  set setup [find_timing_paths -to $enables -path_delay max -group_path_count 1]
+  set hold [find_timing_paths -to $enables -path_delay min -group_path_count 1]
+  puts [format "pscch memory clock %s: %d gate enables, setup %6.1f ps at %s, hold %6.1f ps at %s" $::env(CORNER) \
+    [llength $enables] [get_property [lindex $setup 0] slack] [get_full_name [get_property [lindex $setup 0] endpoint]] \
+    [get_property [lindex $hold 0] slack] [get_full_name [get_property [lindex $hold 0] endpoint]]]
+}
 puts "pscch memory clocks $::env(CORNER): $count pins"
