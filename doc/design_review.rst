@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 through it. A second reading of the plan and the requirements added the cases R15 to R19, and the first full
 sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
-The rows G1 and G2 belong to release 1.2, the 1 GHz grade.
+The rows G1 and G2 belong to release 1.2, the 1 GHz grade, and the rows P1 to P4 to release 1.3, power
+recovered at 850 MHz.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -219,3 +220,53 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        above 53% is traced first.
      - Sign-off's frozen comparison of the outline with 1.0's; the floorplan check's utilization of the grade
        (51.80% on the ``pscch grade outline`` line of the floorplan log of run R15)
+   * - P1
+     - The layout's memory clock step takes each macro clock pin off its net and hangs it on a buffer aimed
+       50 ps ahead of the mean arrival of that net's registers. Behind its own gate, a memory pin such as
+       ``u_decoder.u_bank_0`` ``rclk`` is the only load of the gate's net, so the register list is empty and
+       the mean divides by zero, for all 14 pins. Falling back to the parent net would bypass the gate and
+       recover nothing.
+     - serious
+     - The step before the tree takes each memory pin's gate off the tree instead of the pin (a pin without
+       a gate stops the flow); the step after it places each gate beside its macro and hangs it on the
+       register tree, aimed 50 ps ahead of the registers that launch into that memory, less the gate's own
+       delay, trying the best-ranked nets with the gate in place (``flow/lowpower/cts_pre.tcl``,
+       ``cts_post.tcl``).
+     - The clock tree stage log of the revision (``pscch clock:`` lines of ``4_1_cts.log``: each gate, its net,
+       delay and memory pin arrival); sign-off's power report with each memory's clock-pin activity
+       (``scripts/power_by_part.py``: a bank's read clock has an edge in 18.4% of cycles, the survivor
+       memory's in 3.9%, each LLR macro's in at most 1.1%); clock arrival at the memory pins against 1.0's
+       (``make memory-clocks``). Final layout (R21): every memory pin driven by its own ICGx4, pins at 219.0 to 268.7 ps
+       at SS (1.0: 239.8 to 299.9 ps). The lead of 1.0 is not kept: the pins come -10.8 to +16.3 ps from the
+       launching registers' mean at SS, where 1.0's came 13.7 to 82.7 ps ahead (``runs/r18_lowpower.rst``,
+       R19 to R21).
+   * - P2
+     - The wrapper's ICGx1 driving a 25 fF memory clock pin gives about 400 ps of slew at SS against the
+       macros' 227 ps, and arrives about 156 ps (SS) and 60 ps (FF) later than 1.0's BUFx16f. R11's worst FF
+       hold, +16.0 ps into ``u_decoder.u_bank_3`` ``waddr_in[5]``, would go to about -44 ps.
+     - serious
+     - Every memory gate is an ICGx4 (``pscch_memory_clock_gate``), hung with the lead of P1; the gate's
+       clock pin may not take a net whose slew there passes 200 ps. Hold at every macro input is read at FF
+       once the gates are in, against 1.0's.
+     - Sign-off ``electrical`` (R21: worst clock slew 277.5 ps at a memory gate's clock pin, at most 320 ps;
+       memory pins at most 81.7 ps at SS) and ``slack``; R18 failed ``electrical`` with eight gates on the
+       clock port's net (408.5 ps). Hold at FF at every memory input (``scripts/memory_clock_pins.tcl``): worst
+       +27.6 ps against 1.0's +21.0 ps, bought with 1,471 more hold buffers than 1.0's flow inserted.
+   * - P3
+     - The LLR row's 2.3 mW does not recompute from 7% clock duty alone (0.8 mW).
+     - minor
+     - The row splits into clock edges, leakage and data pins, and the expected LLR saving is 0.7 mW, about
+       31 mW in all. The power report by part shows the LLR clock with an edge in 14.1% of cycles, high 7.0%
+       of the time.
+     - The revision's power record by part, before and after (``doc/plan.rst``, Release 1.3): the LLR macros
+       drew 2.26 mW in 1.0 and 0.76 mW in R21, 1.5 mW less, and the block 30.06 mW.
+   * - P4
+     - Loading the 828 read-data bits through an enable costs a select per bit, since the kit has no enable
+       flop, and saves nothing because the flops stay clocked.
+     - minor
+     - The read-data registers of each macro are clocked through their own gate, opened by the read enable
+       delayed one cycle (``read_done``).
+     - The 1.1 testbench on the revision's RTL (11 of 11 runs) and sign-off's ``gatesim`` on the synthesized and
+       final netlists (22 of 22); mutants in the new logic (``read_done`` inverted, a data gate's enable stuck
+       at 0, a memory gate's clock stuck) caught; sign-off's power report of the read-data registers: 0.38 mW
+       in 1.0, 0.10 mW in R21.

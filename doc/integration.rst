@@ -631,3 +631,189 @@ are the same bump array, with the edge strap under the edge pads (``scripts/powe
    * - Placed standard cells
      - 68,866
      - 69,462
+
+Release 1.3, power recovered at 850 MHz
+---------------------------------------
+
+Release 1.3 is the 850 MHz block with the function of 1.1 and a clock gate on every memory clock pin
+(``doc/plan.rst``, Release 1.3). It is a layout of its own, made from the revision's sources in 1.0's die, with
+1.0's grid and feed points, so the top places it and hooks up its power as for 1.1. The top takes its views
+from ``views/lowpower/`` and ``build/views_lowpower/``. The figures below come from the final layout of R21
+and its recorded sign-off (``runs/r18_lowpower.rst``).
+
+What stays as in 1.0: the die of 231.984 x 155.520 um and every one of the 288 pins of the LEF, ``VDD`` and
+``VSS`` included, each with the same shapes and layers (compared pin by pin with ``views/pscch_top.lef``);
+the pin order (``pscch_pin_order.txt`` is identical, and sign-off's frozen comparison with the 1.0 layout
+holds pins, pin order and outline); the 1,209 reserved M7 tracks, open in the LEF; the port budgets. What
+differs in the LEF: the obstructions inside the block, since the cells and wires are placed afresh. The scan
+chains are stitched anew, 16 chains of 739 and 740 flops, with the same ports.
+
+.. list-table:: Timing models of 1.1 and 1.3 by interface (ps; capacitance in fF)
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Pins
+     - Arc
+     - 1.1, SS
+     - 1.3, SS
+     - 1.3, FF (1.1 in brackets)
+   * - ``sci_ready``
+     - setup
+     - 339.1 to 354.9
+     - 182.4 to 210.5
+     - 73.6 to 83.9 (175.8 to 192.8)
+   * - ``sci_ready``
+     - hold
+     - 138.9 to 165.8
+     - 111.1 to 123.2
+     - 83.8 to 89.3 (89.0 to 101.4)
+   * - ``sci_valid``, ``sci_data``
+     - clock to output
+     - 688.8 to 796.3
+     - 661.5 to 928.7
+     - 352.4 to 524.0 (354.8 to 389.2)
+   * - ``s_axis_*``
+     - setup
+     - 3.7 to 338.6
+     - 30.6 to 437.9
+     - -13.4 to 227.7 (-15.6 to 170.9)
+   * - ``s_axis_*``
+     - hold
+     - 121.8 to 212.6
+     - -30.5 to 143.8
+     - 30.6 to 105.6 (88.8 to 126.0)
+   * - ``s_axis_tready``
+     - clock to output
+     - 900.8 to 1,003.3
+     - 669.5 to 728.2
+     - 423.6 to 436.2 (460.8 to 482.1)
+   * - ``cfg_*``
+     - setup, hold, clock to output
+     - -36.0 to 14.0, 212.4 to 256.4, 626.5 to 789.9
+     - 20.9 to 58.5, 151.1 to 190.8, 562.7 to 654.0
+     - -6.9 to 20.7, 92.8 to 116.2, 290.0 to 315.4
+   * - ``clk_core``, ``clk_cfg``
+     - pin capacitance
+     - 5.2 to 7.5
+     - 4.1 to 8.6
+     - 4.2 to 9.1 (5.3 to 7.9)
+   * - ``s_axis_*``
+     - pin capacitance
+     - 0.5 to 9.0
+     - 0.5 to 18.0
+     - 0.5 to 18.0 (0.6 to 9.1)
+   * - ``sci_data[95:85]``
+     - pin capacitance
+     - 0.4 to 0.6
+     - 23.6
+     - one tie-low net, as in 1.2
+
+Each figure is the largest value of its table, over the slews and loads that the table spans, and the range
+runs over the pins of the interface (``python3 scripts/compare_models.py --by-interface
+views/eco1/pscch_top_ss.lib views/lowpower/pscch_top_ss.lib``, and ``_ff``). Every arc moves, because the
+layout is new, and the records' arcs are those of 1.2's queue at 850 MHz: ``sci_ready`` loads only the read
+pointer, the level and ``sci_valid``, so its setup falls by 129 to 173 ps, and the data leave through the read
+pointer's select, which lengthens the slowest clock-to-output by 132 ps at SS and 135 ps at FF against 1.1,
+inside the 590 ps budget (sign-off's ``output_setup`` passes). Two arcs grow that the top must check against
+the 1.3 model where it met the 1.1 model with less to spare: the setup of some ``s_axis_*`` inputs, by up to
+171 ps at SS and 68 ps at FF, and the clock-to-output of some ``sci_*`` pins, by up to 171 ps at SS and 169 ps
+at FF. Every hold arc at the ports falls or stays within 4 ps. Bits 95:85 of ``sci_data`` come from one
+tie-low cell, as in 1.2, so each shows that net's 23.6 fF. The ``s_axis_*`` pin with 18.0 fF is
+``s_axis_tready``, an output, whose own net the model shows at the pin (7.9 fF in 1.1).
+
+.. list-table:: Clock arrival at the port registers, release 1.3 (``make lowpower-checks``, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 515
+     - 242.8 (1.0: 288.8)
+     - 58.4 (1.0: 26.5)
+   * - ``clk_cfg``
+     - SS
+     - 73
+     - 230.5
+     - 5.3
+   * - ``clk_core``
+     - FF
+     - 515
+     - 164.8 (1.0: 163.4)
+     - 56.7 (1.0: 17.4)
+   * - ``clk_cfg``
+     - FF
+     - 73
+     - 127.3
+     - 5.3
+
+The tree of 1.3 reaches the port registers about 46 ps earlier at SS than 1.0's, and spreads them over 58 ps
+rather than 27 ps, so the top balances its own tree to the 1.3 arrival when it takes this release.
+
+On the workload at 850 MHz and TT the block draws 30.06 mW, against 49.27 mW for 1.0 (R17), by sign-off's
+power report summed by part (``scripts/power_by_part.py``):
+
+.. list-table:: Power at TT by part, release 1.3 against 1.0 (mW)
+   :header-rows: 1
+
+   * - Part
+     - 1.0 (R17)
+     - 1.3 (R21)
+   * - Specification's macro figures
+     - 15.30
+     - 15.30
+   * - Four path banks
+     - 18.82
+     - 3.59
+   * - Survivor memory
+     - 2.42
+     - 0.22
+   * - Five LLR macros
+     - 2.26
+     - 0.76
+   * - Registers
+     - 6.18
+     - 5.92
+   * - Clock tree and gates
+     - 2.99
+     - 2.94
+   * - Other logic
+     - 1.30
+     - 1.34
+   * - Sum
+     - 49.27
+     - 30.06
+
+These figures rest on the memories' abstract views, whose Liberty gives their clock and pin energies, with the
+specification's macro figures added on top of each, and they leave glitches out, since sign-off's activity
+comes from a simulation without cell delays. The standard cells leak 33.27 uW at TT after recovery, 52.73 uW
+before.
+
+.. list-table:: Release 1.3 against 1.0 (R21 sign-off; 1.0 from R12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.3
+   * - Static drop, VDD
+     - 2.25% (15.8 mV) at ``u_decoder.u_bank_2``
+     - 0.80% (5.6 mV) at ``u_decoder.u_bank_2``
+   * - Static drop, VSS
+     - 1.46% (10.2 mV) at ``u_decoder.u_bank_2``
+     - 0.60% (4.2 mV) at ``clkbuf_0_clk_core``
+   * - Power on the workload, TT
+     - 49.3 mW
+     - 30.1 mW
+   * - Vt mix of the standard cells
+     - SLVT 1.8%, LVT 4.9%, RVT 93.3%
+     - SLVT 2.0%, LVT 4.7%, RVT 93.3%
+   * - Placed standard cells
+     - 68,866
+     - 70,737
+
+The grid, the feed points and the ``VDD`` and ``VSS`` pins are 1.0's, so the top's power hookup is that of 1.1.
+The drop falls with the memories' power: the path banks no longer draw their clock current in every cycle.

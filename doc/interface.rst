@@ -465,3 +465,37 @@ fourth most recent record taken, bit 84 included, or zero while fewer than four 
 a core reset. For example, once records A to E have been taken after a core reset, the port shows B until the
 next push. A scheduler that follows the valid/ready rule sees no difference, and no rule changes. A monitor or
 assertion that expects zero on ``sci_data`` while ``sci_valid`` is low holds only for 1.0 and 1.1.
+
+Release 1.3, power recovered at 850 MHz
+---------------------------------------
+
+Release 1.3 has the function of release 1.1 at 850 MHz, with the ports, pins, pin order, budgets, registers
+and record layout listed above, and power on the workload at TT of at most 36.0 mW. Nothing changes at the
+ports. The changes lie inside: each memory clock pin has a gate opened only by that pin's access, and each
+memory's read-data register is clocked only in the cycle after a read. The memories' read data reach every
+reader in the same cycle as before, and every reader samples them only under its own valid.
+
+Release 1.3 is built from the sources of 1.2, so its output queue is 1.2's (The 1 GHz grade, above): while
+``sci_valid`` is low, ``sci_data`` shows the entry under the read pointer rather than zero, as in 1.2, and bits
+95:85 come from one constant. A scheduler that follows the valid/ready rule sees no difference from 1.0 and
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.0 and 1.1
+     - Release 1.3
+   * - ``clk_core``
+     - 850 MHz (1,176 ps)
+     - 850 MHz (1,176 ps)
+   * - Budgets of the samples, records and register port
+     - 470 ps, 590 ps, 2.0 ns
+     - 470 ps, 590 ps, 2.0 ns
+   * - ``sci_data`` while ``sci_valid`` is low
+     - zero
+     - an old record, as in 1.2
+   * - Power on the workload at TT
+     - 49.3 mW
+     - at most 36.0 mW

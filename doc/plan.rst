@@ -845,3 +845,268 @@ Targets
    * - Deadline on the workload
      - at most 90,000 cycles
      - 57,408 cycles (R15)
+
+Release 1.3: power recovery at 850 MHz
+--------------------------------------
+
+Release 1.3 is the 850 MHz block with the function of release 1.1, ``clk_core`` at 1,176 ps, the die, signal
+pins and pin order of release 1.0, and every target of the specification as for 1.0, with power on the
+workload at TT of at most 36.0 mW. The block's budget is 40 mW, 15.3 mW of it the specification's macro
+figures. The goal lies 10% under the budget because the memories' power comes from their abstract views.
+Releases 1.0 and 1.1 read 49.3 mW (R12, R13).
+
+The figures below name their run. R17 is the release run of 291533e, whose 1.0 layout (``pscch``) gives the
+figures before the change. R18 is 1.3's first layout, and R19 its final layout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report of the 1.0 layout in R17 (``power/instances.tsv``, with ``power/clocks.log`` for the
+clock and register groups), summed by part with ``scripts/power_by_part.py``:
+
+.. list-table:: Power on the workload at TT by part, release 1.0 (R17)
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Part
+     - mW
+     - What the workload's activity shows
+   * - Specification's macro figures
+     - 15.30
+     - fixed, added by sign-off to each macro instance
+   * - Four path banks (fakeregfile_128x64)
+     - 18.82
+     - ``rclk`` and ``wclk`` of every bank have a rising edge in every cycle, at 1.345 pJ an edge in the
+       macro's Liberty, while ``ren_in`` is high in 18.4% of cycles and ``wen_in`` in 14.7% to 15.6%
+   * - Survivor memory (fakeram7_256x32)
+     - 2.42
+     - ``clk`` has an edge in every cycle, ``ce_in`` is high in 3.9%
+   * - Five LLR macros (fakeram_256x128)
+     - 2.26
+     - the five share the LLR buffer's gate, whose clock has an edge in 14.1% of cycles (high 7.0% of the
+       time), while each macro is enabled in 0.8% to 1.1%
+   * - Registers
+     - 6.18
+     - intake 1.28, channel estimation 0.74, MMSE 0.55, each list path 0.41, the rest of the decoder 1.15
+   * - Clock tree and clock gates
+     - 2.99
+     -
+   * - Other logic
+     - 1.30
+     - glitches are not counted by sign-off
+   * - Sum
+     - 49.27
+     - sign-off's total
+
+The overshoot lies in memory clocks that no access needs. Each clock edge costs a bank its full clock energy
+whether it reads, writes or neither. The logic stays under its share.
+
+What changes
+~~~~~~~~~~~~
+
+The sources are those of 1.2 (the released RTL with ``eco/eco1/`` and ``grade/1ghz/``, whose queue clocks an
+entry only on its push) with the revision's patch ``lowpower/rtl.patch`` and ``lowpower/design.patch``,
+applied by make to a copy in ``build/lowpower/src``. The testbench is the 1.1 testbench unchanged, so the
+workload that sets the activity is the one that every earlier release was measured on. make builds the
+revision in ``build/lowpower/`` (``make lowpower-STAGE``), with 1.0's constraints at 1,176 ps and 1.0's
+synthesis script ``tools/synth.tcl``, which no report gave a reason to change: the revision's synthesis
+estimate is -77.3 ps with ideal clocks, against -99.8 ps for 1.0's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - Design
+   * - Memory clocks
+     - Each of the 14 macro clock pins has a gate of its own inside its wrapper (``pscch_bank_ram``,
+       ``pscch_survivor_ram``, ``pscch_llr_ram``), the module ``pscch_memory_clock_gate``: an ICGx4, whose
+       enable is that pin's registered access enable and whose test enable is ``scan_en``. A bank's read
+       clock opens on its read enable and its write clock on its write enable, the survivor memory and each
+       LLR macro on its chip enable. The ICGx4 drives the 25 fF pin within the macros' 227 ps slew limit at
+       SS, where the wrapper's ICGx1 would give about 400 ps (Design review, P2)
+   * - LLR memory gates
+     - The five LLR gates take the LLR buffer's own clock, ahead of the buffer's gate. A high chip enable also
+       opens the buffer's gate, so each macro sees the same edges as behind it, but one gate instead of two
+       lies between the tree and the macro pin, which must be clocked ahead of the registers that drive it
+   * - Read-data registers
+     - The register at each macro's read port is clocked through its own gate (``pscch_clock_gate``, an
+       ICGx1, opened in reset as every unit gate is), opened by the read enable delayed one cycle, and holds
+       otherwise. The delay is one flop per macro, ``read_done``: a bank's read enable, or the chip enable
+       without the write enable for the single-port memories. A select on each flop would cost a cell per
+       bit (828 bits) and save nothing, since the flops would still be clocked (Design review, P4). Every
+       reader samples these registers only after a read, under its own valid, and the macros hold their read
+       data between reads, so the registers hold the same value as before in every cycle that a reader looks
+   * - Memory clock step of the layout
+     - The step before the tree (``flow/lowpower/cts_pre.tcl``) finds each memory pin's gate, the cell that
+       drives its net, and takes the gate's clock pin off the tree. A memory pin without a gate stops the
+       flow. The step after the tree (``flow/lowpower/cts_post.tcl``) places each gate beside its macro's
+       pin edge and hangs it on the register tree (Design review, P1), then runs release 1.0's step, which
+       finds no memory pin of its own to hang
+   * - Registers elsewhere
+     - No further register gating (Targets below gives the reason)
+
+No change adds a cycle anywhere, and so none to the decoder's information-bit loop. The ports and the
+registers do not change (``doc/interface.rst``, Release 1.3).
+
+Budgets
+~~~~~~~
+
+.. list-table:: Power by part, before and expected after
+   :header-rows: 1
+
+   * - Part
+     - 1.0 (R17)
+     - Expected
+     - Reason
+   * - Specification's macro figures
+     - 15.30
+     - 15.30
+     - fixed
+   * - Four path banks
+     - 18.82
+     - about 3.6
+     - clock edges only with the enables, 18.4% and 15.2% of cycles: about 15.2 mW less
+   * - Survivor memory
+     - 2.42
+     - about 0.2
+     - edges in 3.9% of cycles: 2.2 mW less
+   * - Five LLR macros
+     - 2.26
+     - about 1.5
+     - edges in 1.1% of cycles instead of 14.1%: 0.7 mW less, as the plan expects (Design review, P3); leakage
+       and data pins stay
+   * - Registers
+     - 6.18
+     - about 6.0
+     - the read-data registers' 0.38 mW falls to about 0.1
+   * - Clock tree and gates
+     - 2.99
+     - about 3.0
+     - 24 more gates and 10 flops
+   * - Other logic
+     - 1.30
+     - about 1.3
+     -
+   * - Sum
+     - 49.27
+     - about 31
+     - goal 36.0
+
+The memory gates' enables are registers, which change just after a clock edge, so each gate's enable path
+is a register's clock-to-output and a wire, with most of the period to spare. Sign-off's ``slack`` check
+times every gate's enable pin as an endpoint, at SS for setup and at FF for hold, with the rest, and
+``scripts/memory_clock_pins.tcl`` reports the worst of the 24 new enables. The read-data gates are enabled
+by the ``read_done`` flops in the same way.
+
+Each gate adds its own delay to its memory pin, about 110 ps for an ICGx4 into 25 fF at SS, where 1.0's
+BUFx16f took about 30 ps. The step therefore aims each gate's memory pin 50 ps ahead of the mean clock
+arrival of the registers that launch into that memory, 1.0's lead, and tries the four nets of the branch
+whose arrival plus a first 90 ps estimate comes nearest that aim, and the branch's root unless that is the
+clock port's own net, which stays the top's to drive, with the gate in place; it keeps the one whose memory
+pin lands nearest the aim, an early pin before a late one, and passes over a net whose slew at the gate passes
+200 ps (the clock pins' limit is 320 ps at SS). A memory pin that
+arrives late costs hold at each of its inputs, which hold repair at FF then buys with delay cells; an early
+one costs only setup into the memory, which has over 580 ps of slack. Hold at the macro inputs is read at FF
+once the gates are in, against 1.0's (Targets).
+
+The grid stays 1.0's, so that the top's power hookup is that of 1.1: the memories draw less, and the static
+drop can only fall. Leakage recovery runs as for 1.0 to at most 28% SLVT and at least 35% RVT, with setup and
+hold met at both corners. The cells grow by the 14 memory gates, the 10 read-data gates and the 10
+``read_done`` flops, about 69,000 placed as for 1.0, and the deadline stays 57,408 cycles.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Final layout (R19)
+   * - Power on the workload at TT
+     - at most 36.0 mW
+     - 30.06 mW (R21)
+   * - Setup slack, both modes, SS
+     - at least 0
+     - +32.7 ps in ``func``, +4.86 ns in ``shift`` (R21)
+   * - Hold slack, both modes, FF
+     - at least 0
+     - +18.44 ps, both modes (R21)
+   * - Hold at the memory inputs, FF
+     - at least 0, against 1.0's
+     - +27.6 ps, worst of the ten memories (1.0: +21.0 ps) (R21)
+   * - Memory clock pins, arrival at SS and FF
+     - report, against 1.0's
+     - SS 219.0 to 268.7 ps (1.0: 239.8 to 299.9 ps), slew at most 81.7 ps; FF 139.0 to 185.0 ps (1.0: 147.2 to 182.5 ps) (R21)
+   * - Setup and hold at the 24 new gate enables
+     - at least 0
+     - +185.3 ps setup at SS, +80.5 ps hold at FF (R21)
+   * - Static drop, VDD and VSS
+     - at most 2.5% each
+     - 0.80% and 0.60% (R21; 1.0: 2.25% and 1.46%)
+   * - Vt mix after leakage recovery
+     - SLVT at most 28%, RVT at least 35%
+     - SLVT 2.0%, LVT 4.7%, RVT 93.3% (R21)
+   * - Placed standard cells
+     - about 69,000
+     - 70,737, cell area 10,227 um2 (R21)
+   * - Deadline on the workload
+     - at most 90,000 cycles
+     - 57,408 cycles (R18, the revision's sources)
+
+Sign-off's power report of the final layout (R21) by part, against 1.0's:
+
+.. list-table:: Power on the workload at TT by part, mW
+   :header-rows: 1
+
+   * - Part
+     - 1.0 (R17)
+     - 1.3 (R21)
+   * - Specification's macro figures
+     - 15.30
+     - 15.30
+   * - Four path banks
+     - 18.82
+     - 3.59
+   * - Survivor memory
+     - 2.42
+     - 0.22
+   * - Five LLR macros
+     - 2.26
+     - 0.76
+   * - Registers
+     - 6.18
+     - 5.92
+   * - Clock tree and gates
+     - 2.99
+     - 2.94
+   * - Other logic
+     - 1.30
+     - 1.34
+   * - Sum, sign-off's total
+     - 49.27
+     - 30.06
+
+Each memory clock pin now has a rising edge only in the cycles that access it: a bank's read clock in 18.4% of
+cycles and its write clock in 14.7% to 15.6%, the survivor memory's in 3.9%, and each LLR macro's in 0.8% to
+1.1%. The LLR macros gave back 1.5 mW rather than the 0.7 mW that the plan expected (Design review, P3), because
+their shared gate had passed an edge in 14.1% of cycles, twice the 7.0% that its duty suggests. The read-data
+registers fell from 0.38 to 0.10 mW.
+
+The memory pins do not keep 1.0's lead. The aim lies ahead of every tap that the tree offers near the memories
+once a gate's 96 to 115 ps are added, and a feed of their own from the clock port came later still (R20).
+At SS they arrive within -10.8 to +16.3 ps of the mean clock of the registers that launch into them, where
+1.0's came 13.7 to 82.7 ps ahead, and at FF within -4.1 to +30.2 ps (1.0: -1.0 to +40.2 ps). Hold repair
+covers the difference: the flow inserted 6,511 hold buffers against 1.0's 5,040, and the layout has 70,737
+cells against 68,866. Hold at the memory inputs at FF is +27.6 ps at worst, above 1.0's +21.0 ps, and their
+setup at SS +584.7 ps.
+
+Register gating beyond the read-data registers was not added. After the memory clocks, the registers draw
+5.92 mW. A flop whose data never change draws about 1.07 uW at 850 MHz (the reset synchronizers', clocked in
+every cycle), and the intake's flops draw 0.75 uW each and channel estimation's 0.77 uW, so their power is
+mostly their clock pins' while their unit's gate is open. Gates on their enabled register groups could give
+back a part of the 2.0 mW that the two units draw, at the cost of clock-gate enables that come out of each
+unit's logic rather than from registers. With the goal met at 30.06 mW, 5.9 mW under its limit, that trade was
+not taken, and no cycle was added anywhere.

@@ -196,11 +196,53 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,136, 10,143, 10,162
      - 68,866, 68,933, 69,462
+   * - R18
+     - b3d6f05 (1.3, first memory clock step)
+     - leakage recovery; sign-off ``--only power`` and ``--only slack,electrical``, FAIL (electrical: clock
+       slew at eight memory gates)
+     - +33.1 (sign-off)
+     - 0
+     - +18.36 (sign-off)
+     - 0
+     - 0
+     -
+     - 70,110
+   * - R19
+     - 0429e52, tree (1.3, slew rule, launching-register aim)
+     - full sign-off of ``pscch_lowpower``, FAIL (rebuilt, record: no views or rows yet); 30.05 mW
+     - +33.5 (sign-off)
+     - 0
+     - +14.83 (sign-off)
+     - 0
+     - 0
+     - 10,180
+     - 69,839
+   * - R20
+     - tree on 0725b80 (1.3, feed from the clock port)
+     - clock tree; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R21
+     - 0725b80 to e4dc467 (1.3, clock port's net left to the top)
+     - full sign-off of ``pscch_lowpower``, PASS, recorded; 30.06 mW
+     - +32.7 (sign-off)
+     - 0
+     - +18.44 (sign-off)
+     - 0
+     - 0
+     - 10,227
+     - 70,737
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
 ``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run), ``r13_eco1.rst``
 (R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
-grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run).
+grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run) and ``r18_lowpower.rst`` (R18 to
+R21, release 1.3: the power breakdown, the memory gates, the memory clock step and closure).
 Rows R14 to R16 are timed at 1,000 ps.

@@ -41,3 +41,17 @@ pscch_eco1,setup_slack_ns,0.031261
 pscch_eco1,synth_cells,59693
 pscch_eco1,timed_endpoints,62081
 pscch_eco1,wire_length_um,417890
+pscch_lowpower,bench_deadline_cycles,57408
+pscch_lowpower,cell_area_um2,10227.3
+pscch_lowpower,core_area_um2,34422.8
+pscch_lowpower,die_area_um2,36078.2
+pscch_lowpower,excepted_endpoints,830
+pscch_lowpower,exceptions,9
+pscch_lowpower,hold_slack_ns,0.018443
+pscch_lowpower,max_delays_ns,1.176
+pscch_lowpower,period_ns,1.176
+pscch_lowpower,power_mw,30.0629
+pscch_lowpower,setup_slack_ns,0.032701
+pscch_lowpower,synth_cells,59333
+pscch_lowpower,timed_endpoints,61975
+pscch_lowpower,wire_length_um,417644
