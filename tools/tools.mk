@@ -124,3 +124,8 @@ SCI_READY_PATHS = ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) SLOW_LIB_FILES="$(S
 MEMORY_CLOCK_PINS = LAYOUT=$(1) SPEF_FILE=$(2) CORNER=$(3) SDC_FILE=constraints/pscch_func.sdc \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/memory_clock_pins.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
 	grep '^pscch memory clock' $(4)
+
+# 1.3's memory clock step on a layout without memory gates, which must stop: $(call MEMORY_GATE_FAULT,ODB,LOG)
+MEMORY_GATE_FAULT = if ODB_FILE=$(1) LIB_FILES="$(SLOW_LIBS)" $(LAYPNR) -exit -no_splash -threads $(THREADS) \
+	tests/faults/memory_gate.tcl > $(2) 2>&1; then echo "the memory clock step passed memories without gates"; exit 1; fi; \
+	grep -m 1 'FLW-0021' $(2)
