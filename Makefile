@@ -561,6 +561,29 @@ memory-clocks: $(LEAKAGE_RESULTS)/6_final.gds
 	  $(call MEMORY_CLOCK_PINS,$(LOWPOWER_RESULTS)/6_final.odb,$(LOWPOWER_RESULTS)/6_final.spef,$$corner,$(MEMORY_CLOCKS)/1.3_$$corner.log); \
 	done
 
+# The power report by part on a small stand-in for a sign-off run, and on three bad copies of it, each of
+# which must fail with its own message
+POWER_FAULTS := $(BUILD)/power_by_part
+POWER_FAULT_NAMES := missing_row:add.up unparsed_line:does.not.parse missing_pin:memory.clock.pins
+.PHONY: power-report-faults memory-gate-fault
+
+power-report-faults:
+	rm -rf $(POWER_FAULTS)
+	python3 tests/power_by_part/make_run.py $(POWER_FAULTS)/good
+	python3 scripts/power_by_part.py $(POWER_FAULTS)/good --limits signoff/pscch_lowpower.limits.toml > $(POWER_FAULTS)/good.log
+	for entry in $(POWER_FAULT_NAMES); do \
+	  fault=$${entry%%:*}; message=$${entry##*:}; \
+	  python3 tests/power_by_part/make_run.py $(POWER_FAULTS)/$$fault --fault $$fault; \
+	  if python3 scripts/power_by_part.py $(POWER_FAULTS)/$$fault --limits signoff/pscch_lowpower.limits.toml > $(POWER_FAULTS)/$$fault.log; then \
+	    echo "$$fault: the power report passed a bad run"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL: .*$$message" $(POWER_FAULTS)/$$fault.log | sed "s/^/$$fault: /"; \
+	done
+
+# 1.3's memory clock step on 1.0's placed layout, whose memory pins have no gate of their own: it must stop
+memory-gate-fault: $(RESULTS)/$(PLACED_STAGE).odb
+	$(call MEMORY_GATE_FAULT,$(RESULTS)/$(PLACED_STAGE).odb,$(FLOW_DIR)/memory_gate_fault.log)
+
 # Layout pictures for the README and run records: the whole 1.1 and 1.2 layouts, and the cells of the
 # ECO's corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
@@ -621,6 +644,7 @@ layer-faults: $(RESULTS)/3_place.odb
 ci: rtl model-tests grade-src lowpower-src
 	$(MAKE) lowpower-rtl
 	$(MAKE) -j7 sources sources-eco1 sources-1ghz sources-lowpower ci-flow grade-ci-flow lowpower-ci-flow
+	$(MAKE) power-report-faults memory-gate-fault
 
 ci-flow:
 	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
