@@ -232,7 +232,9 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        register tree, aimed 50 ps ahead of the registers that launch into that memory, less the gate's own
        delay, trying the best-ranked nets with the gate in place (``flow/lowpower/cts_pre.tcl``,
        ``cts_post.tcl``).
-     - The clock tree stage log of the revision (``pscch clock:`` lines of ``4_1_cts.log``: each gate, its net,
+     - ``make memory-gate-fault`` (the step stops with FLW-0021 on 1.0's placed layout, whose memory pins
+       have no gate); the clock tree stage log of the revision (``pscch clock:`` lines of ``4_1_cts.log``: each
+       gate, its net,
        delay and memory pin arrival); sign-off's power report with each memory's clock-pin activity
        (``scripts/power_by_part.py``: a bank's read clock has an edge in 18.4% of cycles, the survivor
        memory's in 3.9%, each LLR macro's in at most 1.1%); clock arrival at the memory pins against 1.0's

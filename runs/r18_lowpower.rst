@@ -208,5 +208,11 @@ inverted (``backpressure``), a survivor gate's clock stuck (``cfg_reset``), and 
 at 0 (``malformed``). The four that survive are the faults that survive in 1.1: the demapper's zero-word
 address (numbered 15 in this draw), and 99, 103 and 105, whose reasons stand in ``doc/design_review.rst``, row R21.
 
+Two of the revision's own scripts are seen to fail on bad input (``make power-report-faults``,
+``make memory-gate-fault``, both in ``make ci``). The step before the tree takes the cell that drives a memory
+pin's net, through buffers, as that pin's gate; it stops where there is none, but it does not check that the
+gate drives nothing else, so a memory left behind a unit's shared gate would pass it. In 1.3 every memory
+pin's driver is its own ICGx4 (the memory clock report names it).
+
 Not done: register gating beyond the read-data registers (``doc/plan.rst``, Release 1.3, gives the reason),
 and the memory pins' 50 ps lead, which three steps did not reach (R18 to R20).

@@ -137,7 +137,9 @@ It lints the RTL of 1.0 and 1.3 and runs the model tests, then runs the sign-off
 design, bench, coverage, mutants) of 1.0, the 1.1 copy, the 1.2 copy and the 1.3 copy, beside synthesis,
 placement, the placed-design and floorplan checks, the equivalence proof of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift simulation of 1.0, the 1 GHz grade and 1.3 (about 9
-minutes on 15 cores). Sign-off's lock check needs the locked files beside the project and is not applicable in
+minutes on 15 cores), and last the faults of 1.3's own scripts: the power report by part on a stand-in run and
+three bad copies of it (`make power-report-faults`), and the memory clock step on 1.0's placed layout, whose
+memory pins have no gate, where it must stop (`make memory-gate-fault`). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
