@@ -237,6 +237,17 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,227
      - 70,737
+   * - R22
+     - 1806025, clean checkout
+     - release run of ``pscch``, ``pscch_eco1``, ``pscch_1ghz`` and ``pscch_lowpower``, PASS (30, 31, 31 and 31
+       checks, lock compared, records equal)
+     - +31.3 (1.0, 1.1), +30.6 (1.2), +32.7 (1.3)
+     - 0
+     - +18.53, +18.55, +15.96, +18.44
+     - 0
+     - 0
+     - 10,136, 10,143, 10,162, 10,227
+     - 68,866, 68,933, 69,462, 70,737
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
@@ -244,5 +255,5 @@ the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r0
 ``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run), ``r13_eco1.rst``
 (R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
 grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run) and ``r18_lowpower.rst`` (R18 to
-R21, release 1.3: the power breakdown, the memory gates, the memory clock step and closure).
+R22, release 1.3: the power breakdown, the memory gates, the memory clock step, closure and the release run).
 Rows R14 to R16 are timed at 1,000 ps.

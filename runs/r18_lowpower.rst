@@ -1,10 +1,10 @@
-R18 to R21: release 1.3, power recovered at 850 MHz
+R18 to R22: release 1.3, power recovered at 850 MHz
 ===================================================
 
 Release 1.3 is the 1.1 function at 850 MHz in the 1.0 outline, pins and grid, with a clock gate on every
 memory clock pin (``doc/plan.rst``, Release 1.3). R18 is its first layout, R19 the second with a reworked
 memory clock step, R20 a try at an early feed for the memory gates, judged at the clock tree, R21 the final
-layout with its recorded sign-off.
+layout with its recorded sign-off, and R22 the release run of all four configurations.
 
 The breakdown
 -------------
@@ -216,3 +216,25 @@ pin's driver is its own ICGx4 (the memory clock report names it).
 
 Not done: register gating beyond the read-data registers (``doc/plan.rst``, Release 1.3, gives the reason),
 and the memory pins' 50 ps lead, which three steps did not reach (R18 to R20).
+
+R22: release run
+----------------
+
+On a clean checkout of 1806025, ``make signoff SIGNOFF_FLAGS=--release`` built the 1.0, grade and 1.3 layouts
+side by side, then 1.1 on 1.0's, ran the project's checks of all four (``closure-checks``,
+``floorplan-check``, ``xprop``, ``views`` and ``views-check``, ``layer-faults``, ``equivalence-final``,
+``scan-sim``, ``eco1-checks``, ``grade-checks`` and ``lowpower-checks``, every one passing, the equivalence
+proofs EQUIVALENT with exit 0) and the four sign-offs two at a time, in 5,174 s (86 minutes) with at most 28 GB
+in use (sampled once a minute):
+
+.. code-block:: text
+
+   SIGNOFF PASS pscch: 30 passed; not applicable: frozen, levels, faults, antenna
+   SIGNOFF PASS pscch_eco1: 31 passed; not applicable: levels, faults, antenna
+   SIGNOFF PASS pscch_1ghz: 31 passed; not applicable: levels, faults, antenna
+   SIGNOFF PASS pscch_lowpower: 31 passed; not applicable: levels, faults, antenna
+   figures: power_mw=30.063 setup_slack_ns=0.032701 hold_slack_ns=0.018443 cell_area_um2=10227
+
+Each configuration's record check found all 16 items equal to ``runs/signoff.csv``, so the 1.3 layout rebuilt
+from the checkout is R21's, and 1.0, 1.1 and 1.2 are as released. The excerpt of the four reports is
+``signoff/r22_report_excerpt.txt``, made by ``scripts/report_excerpt.py``.

@@ -39,25 +39,23 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** The release commit is 291533e: on a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt the three layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`
-and `pscch_1ghz`, with the lock compared and every recorded figure equal to `runs/signoff.csv`, and with the
-project's own checks passing on all three layouts (R17 release run, 134 minutes, at most 30 GB in use,
-[signoff/r17_report_excerpt.txt](signoff/r17_report_excerpt.txt): `pscch` 30 checks, `pscch_eco1` 31 and
-`pscch_1ghz` 31, the frozen comparisons among them). The 1.0 figures come from the release run of
-R12 on a clean checkout of 4f2c014 ([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), the 1.1
-figures from the record run of R13 on the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)), and the
-1.2 figures from the record run of R16 on the build of 3b4de4d ([runs/r16_1ghz_grid.rst](runs/r16_1ghz_grid.rst)).
-1.0 and 1.1 share one set of limits (`signoff/pscch.limits.toml`, `signoff/pscch_eco1.limits.toml`); 1.2 has
-the same limits with `clk_core` at 1,000 ps and the macro powers scaled to 1 GHz
-(`signoff/pscch_1ghz.limits.toml`).
-
-**Release 1.3 passes its recorded sign-off**: SIGNOFF PASS `pscch_lowpower`, 30 checks, with the `power_mw`
-goal met at 30.06 mW and the frozen comparison of pins, pin order and outline with 1.0's final layout (R21
-record run on the build of 0725b80's scripts, [signoff/r21_report_excerpt.txt](signoff/r21_report_excerpt.txt),
-[runs/r18_lowpower.rst](runs/r18_lowpower.rst)). Its limits are 1.0's with the power goal
-(`signoff/pscch_lowpower.limits.toml`). A release run of all four configurations from a clean checkout is not
-yet recorded here.
+**Releases 1.0, 1.1, 1.2 and 1.3 are signed off.** The release commit is 1806025: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the four layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
+`pscch_1ghz` and `pscch_lowpower`, with the lock compared and every recorded figure equal to
+`runs/signoff.csv`, and with the project's own checks passing on all four layouts (R22 release run, 86 minutes,
+at most 28 GB in use, [signoff/r22_report_excerpt.txt](signoff/r22_report_excerpt.txt): `pscch` 30 checks,
+`pscch_eco1` 31, `pscch_1ghz` 31 and `pscch_lowpower` 31, the frozen comparisons among them). The 1.0 figures
+come from the release run of R12 on a clean checkout of 4f2c014
+([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), the 1.1 figures from the record run of R13 on
+the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)), the 1.2 figures from the record run of R16 on the
+build of 3b4de4d ([runs/r16_1ghz_grid.rst](runs/r16_1ghz_grid.rst)), and the 1.3 figures from the record run of
+R21 on the build of 0725b80's scripts ([runs/r18_lowpower.rst](runs/r18_lowpower.rst),
+[signoff/r21_report_excerpt.txt](signoff/r21_report_excerpt.txt)). Releases 1.0, 1.1 and 1.2 were first
+released at 291533e (R17, [signoff/r17_report_excerpt.txt](signoff/r17_report_excerpt.txt)) and R22 found them
+unchanged. 1.0 and 1.1 share one set of limits (`signoff/pscch.limits.toml`, `signoff/pscch_eco1.limits.toml`);
+1.2 has the same limits with `clk_core` at 1,000 ps and the macro powers scaled to 1 GHz
+(`signoff/pscch_1ghz.limits.toml`); 1.3 has 1.0's limits with the goal of at most 36.0 mW on the workload
+(`signoff/pscch_lowpower.limits.toml`), met at 30.06 mW.
 
 | Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) |
 |---|---|---|---|---|---|
