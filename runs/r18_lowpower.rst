@@ -165,6 +165,101 @@ abstract and both timing models agree with the block).
      - 5,040
      - 6,511
 
+.. list-table:: Each memory clock pin: arrival and lead over its launching registers (ps), and worst hold at
+   its memory's inputs at FF (ps); 1.0 from R12's layout, 1.3 from R21's (``make memory-clocks``)
+   :header-rows: 1
+
+   * - Pin
+     - 1.0 SS
+     - 1.3 SS
+     - 1.0 FF
+     - 1.3 FF
+     - Hold FF, 1.0 / 1.3
+   * - ``u_bank_0/rclk``
+     - 248.9, lead +61.0
+     - 267.4, lead -10.1
+     - 155.3, lead +18.6
+     - 183.7, lead -3.5
+     - +32.6 / +30.6
+   * - ``u_bank_0/wclk``
+     - 248.2, lead +61.6
+     - 268.1, lead -10.8
+     - 154.7, lead +19.2
+     - 184.3, lead -4.1
+     - +32.6 / +30.6
+   * - ``u_bank_1/rclk``
+     - 242.3, lead +68.3
+     - 259.9, lead -5.1
+     - 149.3, lead +24.3
+     - 176.3, lead -0.3
+     - +25.1 / +30.7
+   * - ``u_bank_1/wclk``
+     - 241.7, lead +68.9
+     - 258.9, lead -4.1
+     - 148.7, lead +24.9
+     - 175.6, lead +0.5
+     - +25.1 / +30.7
+   * - ``u_bank_2/rclk``
+     - 248.7, lead +73.9
+     - 268.7, lead -8.5
+     - 155.2, lead +31.5
+     - 185.0, lead -2.8
+     - +33.5 / +34.7
+   * - ``u_bank_2/wclk``
+     - 248.7, lead +74.0
+     - 268.6, lead -8.4
+     - 155.1, lead +31.5
+     - 184.9, lead -2.7
+     - +33.5 / +34.7
+   * - ``u_bank_3/rclk``
+     - 239.8, lead +82.6
+     - 243.2, lead +16.3
+     - 147.3, lead +40.1
+     - 151.2, lead +30.2
+     - +25.0 / +52.9
+   * - ``u_bank_3/wclk``
+     - 239.8, lead +82.7
+     - 243.9, lead +15.6
+     - 147.2, lead +40.2
+     - 151.7, lead +29.7
+     - +25.0 / +52.9
+   * - ``u_survivor_ram/clk``
+     - 259.0, lead +34.4
+     - 244.6, lead +12.4
+     - 157.0, lead +3.9
+     - 162.5, lead +16.4
+     - +27.7 / +29.3
+   * - ``u_llr_ram_0/clk``
+     - 299.9, lead +13.7
+     - 224.4, lead +1.5
+     - 182.5, lead -1.0
+     - 143.9, lead +1.8
+     - +24.6 / +28.6
+   * - ``u_llr_ram_1/clk``
+     - 299.1, lead +14.5
+     - 224.2, lead +1.7
+     - 181.8, lead -0.2
+     - 143.7, lead +2.0
+     - +24.4 / +29.5
+   * - ``u_llr_ram_2/clk``
+     - 294.0, lead +18.5
+     - 219.0, lead +6.7
+     - 177.1, lead +3.3
+     - 139.0, lead +6.7
+     - +23.1 / +27.6
+   * - ``u_llr_ram_3/clk``
+     - 294.1, lead +18.2
+     - 219.9, lead +5.8
+     - 177.3, lead +2.9
+     - 139.8, lead +5.9
+     - +21.1 / +29.2
+   * - ``u_llr_ram_4/clk``
+     - 297.2, lead +16.2
+     - 222.2, lead +3.6
+     - 180.1, lead +1.4
+     - 142.0, lead +3.7
+     - +21.0 / +29.4
+
 The 24 new gate enables have +185.3 ps of setup at SS and +80.5 ps of hold at FF at worst.
 
 The record run (``signoff run -j 8 signoff/pscch_lowpower.toml --record``) gave SIGNOFF PASS, 30 checks, and
