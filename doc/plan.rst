@@ -856,7 +856,8 @@ figures. The goal lies 10% under the budget because the memories' power comes fr
 Releases 1.0 and 1.1 read 49.3 mW (R12, R13).
 
 The figures below name their run. R17 is the release run of 291533e, whose 1.0 layout (``pscch``) gives the
-figures before the change. R18 is 1.3's first layout, and R19 its final layout.
+figures before the change. R18 is 1.3's first layout, R19 the second, R20 a try judged at the clock tree,
+R21 the final layout with its recorded sign-off, and R22 the release run (``runs/r18_lowpower.rst``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1024,7 +1025,7 @@ Targets
 
    * - Figure
      - Target
-     - Final layout (R19)
+     - Final layout (R21)
    * - Power on the workload at TT
      - at most 36.0 mW
      - 30.06 mW (R21)
@@ -1054,7 +1055,7 @@ Targets
      - 70,737, cell area 10,227 um2 (R21)
    * - Deadline on the workload
      - at most 90,000 cycles
-     - 57,408 cycles (R18, the revision's sources)
+     - 57,408 cycles (R21)
 
 Sign-off's power report of the final layout (R21) by part, against 1.0's:
 
