@@ -129,3 +129,9 @@ MEMORY_CLOCK_PINS = LAYOUT=$(1) SPEF_FILE=$(2) CORNER=$(3) SDC_FILE=constraints/
 MEMORY_GATE_FAULT = if ODB_FILE=$(1) LIB_FILES="$(SLOW_LIBS)" $(LAYPNR) -exit -no_splash -threads $(THREADS) \
 	tests/faults/memory_gate.tcl > $(2) 2>&1; then echo "the memory clock step passed memories without gates"; exit 1; fi; \
 	grep -m 1 'FLW-0021' $(2)
+
+# Spare cells of a layout's database, which a DEF does not carry: $(call SPARE_DATABASE,ODB,REPORT,LOG)
+SPARE_DATABASE = ODB_FILE=$(1) REPORT_FILE=$(2) $(LAYPNR) -exit -no_splash scripts/spare_cells_db.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
+# A copy of a database with one spare gate's dont_touch cleared: $(call SPARE_DONT_TOUCH_FAULT,ODB,COPY,LOG)
+SPARE_DONT_TOUCH_FAULT = ODB_FILE=$(1) FAULT_ODB_FILE=$(2) $(LAYPNR) -exit -no_splash tests/spares/dont_touch_cleared.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
