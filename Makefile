@@ -45,6 +45,17 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/*) flow/1ghz/floorplan.tcl)
 SYNTH_SCRIPT := tools/synth.tcl
 endif
+# Release 1.4 (spares) is release 1.3's sources, synthesis and layout settings with spare cells added in the
+# global placement hook. It shares 1.3's description, netlist and stages up to the start of global placement.
+ifeq ($(GRADE),spares)
+DESIGN_JSON := $(BUILD)/lowpower/src/design.json
+SYNTH_DIR := $(BUILD)/lowpower/synth
+SYNTH_SDC := constraints/pscch_func.sdc
+FLOW_SDC := constraints/pscch_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares/*) flow/1ghz/floorplan.tcl)
+SYNTH_SCRIPT := tools/synth.tcl
+endif
 SHIFT_SDC := constraints/pscch_shift.sdc
 RESULTS := $(FLOW_DIR)/results/asap7/pscch/base
 LOGS := $(FLOW_DIR)/logs/asap7/pscch/base
@@ -64,7 +75,7 @@ BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 BENCH_TIMESCALE := $(call design,d["bench"].get("timescale") or "1ns/1ps")
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
-MODEL_FILES := $(wildcard sim/*.sv) $(if $(filter lowpower,$(GRADE)),$(wildcard lowpower/sim/*.sv))
+MODEL_FILES := $(wildcard sim/*.sv) $(if $(filter lowpower spares,$(GRADE)),$(wildcard lowpower/sim/*.sv))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_STAGE ?= 3_3_place_gp
@@ -79,10 +90,10 @@ all: place
 # Content keys
 # A key file is rewritten only when the content that it lists changes, so each stage below reruns on a
 # change of its inputs' content and not on a fresh time stamp.
+# The list goes to a file of the shell's own, since two makes that share a stage may compare its key at once.
 define content_key
 	@mkdir -p $(KEYS)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(strip $(2))'; sha256sum $(1); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # RTL checks
@@ -109,6 +120,10 @@ bench:
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(GRADE),spares)
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory GRADE=lowpower synth
+else
 $(KEYS)/synth.key: FORCE
 	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTHESIZE))
 
@@ -117,9 +132,37 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endif
 
-# Floorplan: netlist into the database, outline, macros, taps and power grid
+# Floorplan: netlist into the database, outline, macros, taps and power grid, and global placement
 floorplan: $(RESULTS)/2_floorplan.odb
+gplace: $(RESULTS)/3_3_place_gp.odb
+
+ifeq ($(GRADE),spares)
+# Release 1.4 takes release 1.3's floorplan and the first two steps of its global placement (the pass without
+# pins and the pin step) as they are, and parts from it at the global placement that ends in the spare step.
+SHARED_RESULTS := $(BUILD)/lowpower/flow/results/asap7/pscch/base
+SHARED_STAGES := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 2_floorplan.def \
+	2_floorplan.v 3_1_place_gp_skip_io.odb 3_2_place_iop.odb
+.PHONY: shared-stages
+
+shared-stages:
+	$(MAKE) --no-print-directory GRADE=lowpower gplace
+
+$(KEYS)/floorplan.key: shared-stages FORCE
+	$(call content_key,$(addprefix $(SHARED_RESULTS)/,$(SHARED_STAGES)),release 1.3)
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
+	mkdir -p $(RESULTS) $(LOGS)
+	cp $(addprefix $(SHARED_RESULTS)/,$(SHARED_STAGES)) $(RESULTS)/
+
+$(KEYS)/gplace.key: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_key,$(RESULTS)/2_floorplan.sdc $(RESULTS)/3_2_place_iop.odb $(FLOW_FILES),$(LAYOUT_FLOW))
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/gplace.key
+	$(LAYOUT_FLOW) do-3_3_place_gp
+	$(call WRITE_VIEWS,3_3_place_gp)
+else
 
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
 	$(call content_key,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_FILES),$(LAYOUT_FLOW))
@@ -131,8 +174,6 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(call WRITE_VIEWS,2_floorplan)
 
 # Global placement, with scan stitched after the first pass
-gplace: $(RESULTS)/3_3_place_gp.odb
-
 $(KEYS)/gplace.key: $(RESULTS)/2_floorplan.odb FORCE
 	$(call content_key,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_FILES),$(LAYOUT_FLOW))
 
@@ -141,6 +182,7 @@ $(RESULTS)/3_3_place_gp.odb: $(KEYS)/gplace.key
 	$(LAYOUT_FLOW) do-3_2_place_iop
 	$(LAYOUT_FLOW) do-3_3_place_gp
 	$(call WRITE_VIEWS,3_3_place_gp)
+endif
 
 # Repair and detailed placement
 place: $(RESULTS)/3_place.odb
@@ -234,6 +276,7 @@ views:
 	$(MAKE) --no-print-directory views-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
 	$(MAKE) --no-print-directory grade-views-layout
 	$(MAKE) --no-print-directory lowpower-views-layout
+	$(MAKE) --no-print-directory spares-views-layout
 
 views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
@@ -248,6 +291,8 @@ views-layout: $(VIEW_SOURCE)/6_final.gds
 	  echo "# taps, fill and decap are left out"; \
 	  python3 scripts/vt_mix.py $(VIEW_SOURCE)/6_final.def; } > $(VIEWS)/pscch_vt_mix.txt
 	python3 scripts/scan_chains.py $(VIEWS)/pscch_top.v --lef-dir $(KIT_LEF) --hex $(VIEW_WORK)/pscch_scan.hex --report $(VIEWS)/pscch_scan.txt
+	$(if $(filter spares,$(GRADE)),$(call SPARE_DATABASE,$(VIEW_SOURCE)/6_final.odb,$(VIEW_WORK)/spares.txt,$(VIEW_WORK)/spares.log))
+	$(if $(filter spares,$(GRADE)),$(call CHECK_SPARES,$(VIEW_SOURCE)/6_final.def,$(VIEW_WORK)/spares.txt) --list $(VIEWS)/pscch_spares.txt > $(VIEW_WORK)/spare_check.log)
 	ls -l $(VIEWS)
 
 # Own checks of the views: the abstract against the final DEF, and each timing model against the
@@ -261,6 +306,7 @@ views-check:
 	$(MAKE) --no-print-directory views-check-layout VIEW_SOURCE=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
 	$(MAKE) --no-print-directory grade-views-check-layout
 	$(MAKE) --no-print-directory lowpower-views-check-layout
+	$(MAKE) --no-print-directory spares-views-check-layout
 
 views-check-layout:
 	mkdir -p $(VIEW_WORK)
@@ -549,6 +595,92 @@ lowpower-checks: lowpower-leakage $(LEAKAGE_RESULTS)/6_final.gds
 	$(LOWPOWER_MAKE) layer-faults
 	$(MAKE) --no-print-directory memory-clocks
 
+# Release 1.4, spare cells for metal-only fixes: release 1.3's sources, netlist and settings with the spare step in
+# the global placement hook. Every stage is a stage of this Makefile run with GRADE=spares (spares-place,
+# spares-leakage and so on), in build/spares.
+SPARES_MAKE = $(MAKE) --no-print-directory GRADE=spares
+SPARES_RESULTS := $(BUILD)/spares/flow/results/asap7/pscch/leakage
+SPARES_BASE := $(BUILD)/spares/flow/results/asap7/pscch/base
+
+spares-%: lowpower-src
+	$(SPARES_MAKE) $*
+
+# The spare check of a placed or final layout: DEF and database report for the rest, the database for dont_touch
+# and supplies
+CHECK_SPARES = python3 scripts/check_spares.py $(1) --database $(2) --lef-dir $(KIT_LEF)
+SPARE_LAYOUT ?= $(RESULTS)/3_place
+SPARE_CHECK_DIR = $(FLOW_DIR)/spare_check
+.PHONY: spare-check spares-checks spares-faults spares-ci-flow
+
+spare-check:
+	mkdir -p $(SPARE_CHECK_DIR)
+	$(call SPARE_DATABASE,$(SPARE_LAYOUT).odb,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).spares.txt,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT))_database.log)
+	$(call CHECK_SPARES,$(SPARE_LAYOUT).def,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).spares.txt) > $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log \
+	  || { grep -e '^FAIL' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log; exit 1; }
+	grep -e 'spare groups' -e 'cover' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log
+
+# The project's own checks of the revision's final layout: the spare check on the placed and the final layout,
+# floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
+# registers, the four-state reset check of the RTL and the final netlist, the equivalence proof of that netlist
+# with the RTL, the scan shift simulation through every chain, and the clock at the memory pins
+spares-checks: spares-leakage
+	$(SPARES_MAKE) spare-check
+	$(SPARES_MAKE) spare-check SPARE_LAYOUT=$(SPARES_RESULTS)/6_final
+	$(SPARES_MAKE) closure-checks floorplan-check
+	python3 scripts/check_floorplan.py $(SPARES_RESULTS)/6_final.def --config flow/spares/config.mk --routed
+	$(SPARES_MAKE) xprop XPROP_NETLIST=$(SPARES_RESULTS)/6_final.v
+	$(SPARES_MAKE) equivalence-final
+	$(SPARES_MAKE) scan-sim SCAN_DEF=$(SPARES_RESULTS)/6_final.def
+	$(SPARES_MAKE) layer-faults
+	mkdir -p $(BUILD)/spares/memory_clocks
+	for corner in SS FF; do \
+	  $(call MEMORY_CLOCK_PINS,$(SPARES_RESULTS)/6_final.odb,$(SPARES_RESULTS)/6_final.spef,$$corner,$(BUILD)/spares/memory_clocks/1.4_$$corner.log); \
+	done
+
+# The spare check on bad copies of the placed layout, and the floorplan check on copies whose spares no longer
+# fit their budget or leave a spare flop off its chain; each must fail with its own message
+SPARE_FAULTS := $(BUILD)/spares/spare_faults
+SPARE_FAULT_NAMES := group_removed:group.missing input_on_rail:not.on.a.tie flop_off_chain:off.a.chain
+
+spares-faults:
+	rm -rf $(SPARE_FAULTS)
+	mkdir -p $(SPARE_FAULTS)
+	$(call SPARE_DATABASE,$(SPARES_BASE)/3_place.odb,$(SPARE_FAULTS)/good.spares.txt,$(SPARE_FAULTS)/good_database.log)
+	for entry in $(SPARE_FAULT_NAMES); do \
+	  fault=$${entry%%:*}; message=$${entry##*:}; \
+	  python3 tests/spares/make_fault.py $$fault $(SPARES_BASE)/3_place.def $(SPARE_FAULTS)/good.spares.txt $(SPARE_FAULTS); \
+	  if $(call CHECK_SPARES,$(SPARE_FAULTS)/$$fault.def,$(SPARE_FAULTS)/$$fault.spares.txt) > $(SPARE_FAULTS)/$$fault.log; then \
+	    echo "$$fault: the spare check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL.*$$message" $(SPARE_FAULTS)/$$fault.log | sed "s/^/$$fault: /"; \
+	  rm $(SPARE_FAULTS)/$$fault.def; \
+	done
+	$(call SPARE_DONT_TOUCH_FAULT,$(SPARES_BASE)/3_place.odb,$(SPARE_FAULTS)/dont_touch_cleared.odb,$(SPARE_FAULTS)/dont_touch_copy.log)
+	$(call SPARE_DATABASE,$(SPARE_FAULTS)/dont_touch_cleared.odb,$(SPARE_FAULTS)/dont_touch_cleared.spares.txt,$(SPARE_FAULTS)/dont_touch_database.log)
+	if $(call CHECK_SPARES,$(SPARES_BASE)/3_place.def,$(SPARE_FAULTS)/dont_touch_cleared.spares.txt) > $(SPARE_FAULTS)/dont_touch_cleared.log; then \
+	  echo "dont_touch_cleared: the spare check passed a bad database"; exit 1; \
+	fi
+	grep -m 1 '^FAIL.*dont_touch.*wrong: spare' $(SPARE_FAULTS)/dont_touch_cleared.log | sed 's/^/dont_touch_cleared: /'
+	rm $(SPARE_FAULTS)/dont_touch_cleared.odb
+	python3 tests/spares/floorplan_spares_renamed.py $(SPARES_BASE)/3_place.def $(SPARE_FAULTS)/spares_renamed.def --groups 35
+	if python3 scripts/check_floorplan.py $(SPARE_FAULTS)/spares_renamed.def --config flow/spares/config.mk > $(SPARE_FAULTS)/spares_renamed.log; then \
+	  echo "spares_renamed: the floorplan check passed spares under their budget"; exit 1; \
+	fi
+	grep -m 1 '^FAIL spare cells' $(SPARE_FAULTS)/spares_renamed.log | sed 's/^/spares_renamed: /'
+	python3 tests/spares/scan_spare_unchained.py $(SPARES_BASE)/3_place.def $(SPARE_FAULTS)/spare_unchained.def
+	if python3 scripts/check_floorplan.py $(SPARE_FAULTS)/spare_unchained.def --config flow/spares/config.mk > $(SPARE_FAULTS)/spare_unchained.log; then \
+	  echo "spare_unchained: the floorplan check passed a spare flop off its chain"; exit 1; \
+	fi
+	grep -m 1 '^FAIL every scan flop in a chain' $(SPARE_FAULTS)/spare_unchained.log | sed 's/^/spare_unchained: /'
+	rm $(SPARE_FAULTS)/spares_renamed.def $(SPARE_FAULTS)/spare_unchained.def
+	@echo "every bad spare layout was caught"
+
+# The revision's flow through placement, with the flow checks, the spare check, the floorplan and scan targets and
+# the scan shift simulation on the placed design, and the spare check's faults
+spares-ci-flow:
+	$(SPARES_MAKE) -j1 place checks floorplan-check spare-check scan-sim
+	$(MAKE) --no-print-directory spares-faults
+
 # Clock arrival at every memory clock pin and hold and setup at the memory inputs, one corner a session,
 # for the 1.0 and the 1.3 final layouts
 MEMORY_CLOCKS := $(BUILD)/lowpower/memory_clocks
@@ -584,14 +716,17 @@ power-report-faults:
 memory-gate-fault: $(RESULTS)/$(PLACED_STAGE).odb
 	$(call MEMORY_GATE_FAULT,$(RESULTS)/$(PLACED_STAGE).odb,$(FLOW_DIR)/memory_gate_fault.log)
 
-# Layout pictures for the README and run records: the whole 1.1 and 1.2 layouts, and the cells of the
-# ECO's corner beside the output queue
+# Layout pictures for the README and run records: the whole 1.1 to 1.4 layouts, the spare groups of 1.4 and the
+# cells of the ECO's corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 .PHONY: pictures
 
-pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage
+pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leakage
 	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(SPARES_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.4.png,0.375)
+	python3 scripts/eco_picture.py $(SPARES_RESULTS)/6_final.def $(BUILD)/pictures/spares_1.4.png --lef-dir $(KIT_LEF) \
+	  --area 0 0 231.984 155.52 --prefix spare_ --pixels 1400
 	$(call PICTURE,$(LOWPOWER_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.3.png,0.375)
 	$(call PICTURE,$(ECO1_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.1.png,0.375)
 	$(call PICTURE,$(GRADE_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.2.png,0.375)
@@ -640,11 +775,12 @@ layer-faults: $(RESULTS)/3_place.odb
 
 # Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade and release 1.3 beside the
 # flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so the
-# seven run at once.
+# seven run at once. Release 1.4 starts from 1.3's stages, so its flow follows.
 ci: rtl model-tests grade-src lowpower-src
 	$(MAKE) lowpower-rtl
 	$(MAKE) -j7 sources sources-eco1 sources-1ghz sources-lowpower ci-flow grade-ci-flow lowpower-ci-flow
 	$(MAKE) power-report-faults memory-gate-fault
+	$(MAKE) spares-ci-flow
 
 ci-flow:
 	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
@@ -658,20 +794,22 @@ signoff: signoff-layouts closure-checks floorplan-check xprop views
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	$(MAKE) -k -j3 eco1-checks grade-checks lowpower-checks || status=1; \
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower || status=1; \
+	$(MAKE) -k -j4 eco1-checks grade-checks lowpower-checks spares-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares || status=1; \
 	exit $$status
 
-# The final layouts of 1.0, the grade and 1.3 share no files, so they are built side by side.
+# The final layouts of 1.0, the grade and 1.3 share no files, so they are built side by side, and 1.4, which
+# starts from 1.3's stages, after them.
 .PHONY: signoff-layouts
 
 signoff-layouts:
 	$(MAKE) --no-print-directory -j3 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage lowpower-leakage
+	$(MAKE) --no-print-directory spares-leakage
 
 # The configurations write to folders of their own, so two runs go side by side (three would not fit in
 # memory), except when they record: each would then write runs/signoff.csv.
 SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
-.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower
+.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares
 
 signoff-released:
 	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
@@ -684,6 +822,9 @@ signoff-1ghz: grade-synth
 
 signoff-lowpower: lowpower-synth
 	signoff run -j $(THREADS) signoff/pscch_lowpower.toml $(SIGNOFF_FLAGS)
+
+signoff-spares: lowpower-synth
+	signoff run -j $(THREADS) signoff/pscch_spares.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)

@@ -5,8 +5,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 through it. A second reading of the plan and the requirements added the cases R15 to R19, and the first full
 sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
-The rows G1 and G2 belong to release 1.2, the 1 GHz grade, and the rows P1 to P4 to release 1.3, power
-recovered at 850 MHz.
+The rows G1 and G2 belong to release 1.2, the 1 GHz grade, the rows P1 to P4 to release 1.3, power
+recovered at 850 MHz, and the rows S1 to S4 to release 1.4, spare cells for metal-only fixes.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -272,3 +272,45 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        final netlists (22 of 22); mutants in the new logic (``read_done`` inverted, a data gate's enable stuck
        at 0, a memory gate's clock stuck) caught; sign-off's power report of the read-data registers: 0.38 mW
        in 1.0, 0.10 mW in R21.
+   * - S1
+     - 114 spare SDFHx1 with D, SI and SE tied and on no chain. The floorplan check and the scan chain script
+       pick scan flops by master, so the first fails "every scan flop in a chain", and the second stops with
+       flops on no chain and SE on a tie cell, so neither the scan shift simulation nor the views' scan report
+       runs. A fix that used such a flop would leave it unscanned or change a chain.
+     - serious
+     - A spare flop takes only D from a tie. The spare step runs in the global placement hook ahead of scan
+       stitching, with the flops' CLK on ``clk_core`` and SE on ``scan_en``, so the stitcher puts them on the 16
+       chains with the functional flops, and a fix changes only D and the QN load.
+     - The floorplan check on the placed and final layout (11,967 scan flops, 136 of them spare, all on a chain,
+       chains of 747 and 748); the scan shift simulation through all 16 chains on the placed design (CI) and the
+       final layout; the views' scan report (``views/spares/pscch_scan.txt``, spare flops per chain); the spare
+       check's "every spare flop on a scan chain" item, and its ``flop_off_chain`` fault and the floorplan
+       check's ``spare_unchained`` fault, both of which fail (``make spares-faults``).
+   * - S2
+     - The floorplan check holds the final DEF's utilization to at most 54.5%. 1.3's final layout reads 54.40%,
+       and 57 groups add 158.7 um2, for 54.86%, so the revision's checks fail.
+     - serious
+     - The plan gives the final figure with the spares, and the floorplan check reports functional cells and
+       spares apart, holding its window to the functional part and the spares to 1.0% to 2.0% of the
+       functional standard-cell area.
+     - The floorplan check of the revision's final DEF: functional 54.13%, spares 189.4 um2 (1.87%) adding
+       0.55 points, 54.68% with them (R23); its ``spares_renamed`` fault (35 groups counted as logic, spares at
+       0.93%) fails (``make spares-faults``). The old check failed the same DEF at 54.68%.
+   * - S3
+     - A DEF carries no dont_touch, so a spare check that reads only the DEF cannot see it, and would either
+       pass without looking or be unable to run.
+     - minor
+     - dont_touch (and the supplies) are read from the placed and final databases
+       (``scripts/spare_cells_db.tcl``), the rest from the DEF (``scripts/check_spares.py``).
+     - The spare check on the placed and final layout (dont_touch on 1,428 gates and ties, on none of the 136
+       flops); its ``dont_touch_cleared`` fault, a database copy with one NAND2's dont_touch cleared, fails
+       (``make spares-faults``).
+   * - S4
+     - The open tool refuses to connect a pin of a dont_touch instance and its global connect skips such
+       instances, leaving VDD and VSS open.
+     - minor
+     - The spare step ties the inputs and runs ``global_connect`` before it sets dont_touch, and stops if a spare
+       has no supply; a fix clears dont_touch before it rewires a spare.
+     - The spare check's supply item (VDD and VSS on all 1,564 spares, from the database) on the placed and
+       final layout; the flow's supply report of the revision's placed design (``checks`` in ``make
+       spares-ci-flow``), which lists no unconnected pin; sign-off's ``grid`` check.

@@ -1111,3 +1111,178 @@ mostly their clock pins' while their unit's gate is open. Gates on their enabled
 back a part of the 2.0 mW that the two units draw, at the cost of clock-gate enables that come out of each
 unit's logic rather than from registers. With the goal met at 30.06 mW, 5.9 mW under its limit, that trade was
 not taken, and no cycle was added anywhere.
+
+Release 1.4: spare cells for metal-only fixes
+---------------------------------------------
+
+Release 1.4 is release 1.3 with groups of spare cells spread over the standard-cell area, so that a later
+functional fix can be made in the metal and via masks alone. Releases 1.0 to 1.3 have no spare cells, and any
+fix to them needs a new set of base-layer masks. The function (1.1's), the 850 MHz clock, the power goal of at
+most 36.0 mW on the workload, and the die, signal pins, pin order and grid of 1.0 are those of 1.3. The sources
+are 1.3's, unchanged, and only the layout differs. The first metal-only fix on this base will be a release of its
+own. We size the spares for a control change of about 40 gates and 4 flops near any control unit, made from the
+groups within 25 um of it.
+
+The figures below name their run. R23 is the first layout of the revision and R24 its recorded sign-off
+(``runs/r23_spares.rst``).
+
+The spare group
+~~~~~~~~~~~~~~~
+
+Every group holds the same 23 cells, tied low, with every gate output left open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - What a fix uses it for
+   * - INVx2, RVT
+     - 2
+     - a polarity change, a missing inversion in front of a select
+   * - INVx2, LVT
+     - 2
+     - the same on a path that has little setup slack to give
+   * - BUFx4
+     - 1
+     - a new or longer net to drive, or a delay on a short path
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - any small function of two or three terms, such as a new qualifying condition on an enable
+   * - AND2x2, OR2x2
+     - 1 each
+     - a gating or merging term where an inverter would cost a second cell
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - a 2:1 select with an inverter, or an and-or term of a next-state function
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - a compare or parity bit, and with a NAND2 a half adder for a counter fix
+   * - SDFHx1
+     - 2
+     - a new state bit; it is the design's own scan flop, so it is already on a chain
+   * - TIELOx1
+     - 2
+     - the ties of the group's own inputs
+
+Every cell but the two LVT inverters is RVT. A group is 10.314 um of row, 2.785 um2, laid out in three rows
+about 3.5 um long. Its 43 inputs (41 gate inputs and the two flops' D) are split between its two ties, 21 and
+22 pins each over a few microns of wire. The SDC sets no fanout or capacitance limit, and the kit's TIELOx1 has
+no capacitance limit of its own, so two ties a group suffice. The flops' CLK pins are on the register tree and
+their SI, SE and QN on the scan chains, like every other scan flop.
+
+Spread
+~~~~~~
+
+The coarse sites form a 24 um lattice over the core, alternate rows offset by half a pitch. The core is
+227.664 x 151.200 um, and we take as many rows and columns as leave at most a quarter pitch (6 um) between the
+outer ones and the core's edges: 7 rows at y = 5.76 + 24k um, 3.6 um from the south and north edges, with 10
+sites at x = 7.992 + 24k in the even rows and 9 at x = 19.992 + 24k in the odd rows, 67 sites in all. Inside the
+lattice no point lies more than 18 um (Manhattan) from a site. Along the west and east edges, where every other
+row stops 17.8 um short, the worst point lies 23.8 um from a site.
+
+A second set at half that pitch covers the control units (``u_sequencer``, ``u_extractor`` with the SCI queue,
+and ``u_regs``), where control fixes are likeliest and where ECO 1 lay. A point of the 12 um lattice that holds
+the coarse one is kept when the 12 um square around it holds, from those units alone, at least a quarter of the
+cells that such a square holds at the mean density of the free core. At 1.3's global placement the mean is 371
+cells, so a fine site needs 93 control cells. Five fine sites are kept, around the sequencer and the
+configuration registers and over the extractor.
+
+A site inside a macro, its halo or a placement blockage moves to the nearest free place in the rows, or is
+dropped where a group already kept lies within half its own pitch of that place. A functional cell that still
+lies beyond the cover, less a 1.5 um margin for legalization, gets a group at the free place nearest to it. All
+of this is computed by query from the core box, the rows, the macros and the placement blockages in the global
+placement hook, so no coordinate is typed in.
+
+.. list-table:: Sites of the final layout (R23)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Sites
+     - Groups
+   * - Coarse sites in free rows
+     - 47
+   * - Fine sites
+     - 5
+   * - Blocked coarse sites moved to the nearest free rows
+     - 15
+   * - Blocked coarse sites dropped, a kept group within 12 um
+     - 5 (none placed)
+   * - Added for the cover (an output buffer on the east edge below the survivor memory)
+     - 1
+   * - Total
+     - 68
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Budget
+     - Plan
+     - Derived for this layout
+   * - Groups
+     - about 57
+     - 68: 67 coarse sites less 5 dropped, 5 fine, 1 for the cover
+   * - Spare cells and area
+     - about 1,300 cells, 160 um2
+     - 1,564 cells (136 flops), 189.4 um2
+   * - Share of the functional standard-cell area
+     - 1.0% to 2.0%
+     - 1.94% at placement (9,767.8 um2), 1.87% on the final layout (10,135.0 um2)
+   * - Cover
+     - every functional cell within 25 um of a whole group
+     - up to 23.8 um by the lattice alone, at the west and east edges
+   * - Starting utilization
+     - 51.92% functional, about 52.4% with spares
+     - 51.92% and 52.47% (the spares add 0.55 points)
+   * - Final utilization
+     - about 54.9%, 0.5 points of it spares
+     - 54.13% functional (1.3: 54.40%) and 54.68% with the spares, the functional part held to 51.5% to 54.5%
+   * - Placed cells
+     - about 72,000
+     - 70,795: 69,231 functional and 1,564 spares (1.3: 70,737)
+   * - Every other target
+     - as for 1.3
+     - as for 1.3
+
+A lattice of 6 rows would hold 57 coarse sites, but it leaves 15.6 um to the south and north edges, and in the
+first try the port buffers on the south edge lay up to 29 um from a group. With 7 rows the edges lie within the
+cover, at 11 more groups, and the share stays under 2.0%. The cover is measured from each functional cell's centre to the
+centre of the box of a whole group, and a whole group is one with all 23 of its cells.
+
+Names
+~~~~~
+
+Every spare is named ``spare_gNN_FUNCTION_K``, with the group number NN from 01, south to north and then west to
+east, and K counted from 1 for each function within the group: ``inv`` (1 and 2 RVT, 3 and 4 LVT), ``buf``,
+``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2`` and ``sdff``. The ties are
+``spare_gNN_tielo_K`` and their nets ``spare_gNN_tie_K``. For example ``spare_g07_nand2_1`` is the first NAND2 of
+group 7. The spare list in ``views/spares/pscch_spares.txt`` gives each spare's function, master, group and
+lower-left corner, and each spare flop's chain and its position from ``scan_in``.
+
+Insertion
+~~~~~~~~~
+
+The spare step runs in the global placement hook of the revision (``flow/spares/spare_cells.tcl``), ahead of
+scan stitching, detailed placement and the clock tree. It computes the sites, creates and places each group
+FIRM in three rows at its site, ties every gate input and every flop's D to a tie of its own group (never to a
+rail), puts the flops' CLK on ``clk_core``'s net and their SE on ``scan_en``'s net, runs ``global_connect``, and
+only then sets dont_touch on the gates and ties, because a dont_touch instance can no longer be connected
+(Design review, S4). The flops stay free of dont_touch, because a dont_touch flop stops the tree builder. The
+scan stitcher then builds the 16 chains over the functional and spare flops alike (Design review, S1), and the
+clock tree, routing, the hold ECO and leakage recovery run as for 1.3. Leakage recovery leaves dont_touch cells
+alone, so the LVT inverters stay LVT. The revision shares 1.3's netlist, floorplan and the first two steps of
+its global placement, and parts from it at the global placement that ends in the spare step
+(``make spares-STAGE``, ``build/spares/``).
+
+How a fix uses a spare
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix clears the spare's dont_touch, frees the inputs it needs from the tie net in metal, and wires
+the output to its loads. A spare flop keeps its clock and its place on its chain: the fix changes only its D and
+the functional load on QN. Note that hold repair may have put a buffer between a spare flop's QN and the next
+flop's SI, which a fix that loads QN must keep. Unused inputs of a used gate stay on the tie.

@@ -16,6 +16,12 @@ UTILIZATION_TARGET = 52.0
 UTILIZATION_BELOW = 0.5
 UTILIZATION_ABOVE = 2.5
 
+# Spare groups (release 1.4 on) stay out of that window, which holds the functional design only,
+# and have a budget of their own as a share of the functional standard-cell area.
+SPARE_PREFIX = "spare_"
+SPARE_SHARE_LOW = 1.0
+SPARE_SHARE_HIGH = 2.0
+
 # The outline is 3:2 on a 2.16 um height step, which alone moves the ratio by up to 1.5%.
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.02
@@ -243,9 +249,12 @@ def main():
     check(abs(ratio / ASPECT_TARGET - 1) <= ASPECT_TOLERANCE,
           f"outline ratio {ratio:.3f} within {ASPECT_TOLERANCE:.0%} of 3:2")
 
-    # Utilization: cells without taps, fill and decap, plus macros, over the core
+    # Utilization: functional cells without taps, fill and decap, plus macros, over the core; spares apart
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
+    spare_cells = 0
+    spare_groups = set()
     unplaced = 0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -257,14 +266,33 @@ def main():
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macro_area += area
-        elif not (master["class"].startswith("CORE WELLTAP") or master["class"].startswith("CORE SPACER")
-                  or component["master"].startswith(("TAPCELL", "FILLER", "DECAP"))):
+        elif (master["class"].startswith("CORE WELLTAP") or master["class"].startswith("CORE SPACER")
+              or component["master"].startswith(("TAPCELL", "FILLER", "DECAP"))):
+            continue
+        elif name.startswith(SPARE_PREFIX):
+            spare_area += area
+            spare_cells += 1
+            spare_groups.add(name[len(SPARE_PREFIX):].split("_")[0])
+        else:
             cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+    core_area = core_width * core_height
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    within = UTILIZATION_TARGET - UTILIZATION_BELOW <= utilization <= UTILIZATION_TARGET + UTILIZATION_ABOVE
+    window = f"within -{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE} points of {UTILIZATION_TARGET}%"
     check(unplaced == 0, f"every instance placed ({unplaced} not)")
-    check(UTILIZATION_TARGET - UTILIZATION_BELOW <= utilization <= UTILIZATION_TARGET + UTILIZATION_ABOVE,
-          f"utilization {utilization:.2f}% (cells {cell_area:.1f} um2, macros {macro_area:.1f} um2) "
-          f"within -{UTILIZATION_BELOW}/+{UTILIZATION_ABOVE} points of {UTILIZATION_TARGET}%")
+    if spare_cells:
+        check(within, f"functional utilization {utilization:.2f}% (cells {cell_area:.1f} um2 without the spares, "
+                      f"macros {macro_area:.1f} um2) {window}")
+        share = 100.0 * spare_area / cell_area
+        added = 100.0 * spare_area / core_area
+        check(SPARE_SHARE_LOW <= share <= SPARE_SHARE_HIGH,
+              f"spare cells {spare_area:.1f} um2 ({spare_cells} cells in {len(spare_groups)} groups), "
+              f"{share:.2f}% of the functional cell area within {SPARE_SHARE_LOW}% to {SPARE_SHARE_HIGH}%, "
+              f"adding {added:.2f} points (utilization {utilization + added:.2f}% with them)")
+    else:
+        check(within, f"utilization {utilization:.2f}% (cells {cell_area:.1f} um2, macros {macro_area:.1f} um2) "
+                      f"{window}")
+        print(f"INFO no spare cells (no instance named {SPARE_PREFIX}*)")
 
     # Macros: orientation, keep-out on the pin side, flush edges, keep-outs free of cells
     halo = round(HALO_UM * units)
@@ -336,8 +364,10 @@ def main():
             net_of_pin[(inst, pin)] = net
     scan_flops = {name for name, component in design["components"].items()
                   if component["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
     seen = set()
     lengths = []
+    spares_per_chain = []
     broken = []
     def next_in_chain(net, k):
         """What the shift data reaches from a net, through buffers and inverter pairs that repair may have added."""
@@ -366,6 +396,7 @@ def main():
     for k in range(CHAINS):
         net = net_of_pin.get(("PIN", f"scan_in[{k}]"))
         length = 0
+        spares = 0
         ended = False
         for _ in range(len(scan_flops) + 2):
             kind, inst = next_in_chain(net, k) if net else (None, None)
@@ -375,18 +406,28 @@ def main():
             if kind == "flop" and inst not in seen:
                 seen.add(inst)
                 length += 1
+                spares += inst in spare_flops
                 net = net_of_pin.get((inst, "QN"))
             elif kind == "latch":
                 net = net_of_pin.get((inst, "Q"))
             else:
                 break
         lengths.append(length)
+        spares_per_chain.append(spares)
         if not ended:
             broken.append(k)
 
     check(not broken, f"all {CHAINS} chains run from scan_in to scan_out (broken: {broken})")
-    check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)})")
-    check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop: {min(lengths)} to {max(lengths)}")
+    balanced = max(lengths) - min(lengths) <= 1
+    if spare_flops:
+        chained_spares = len(seen & spare_flops)
+        check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)}, "
+                                  f"spare {chained_spares} of {len(spare_flops)})")
+        check(balanced, f"chains balanced within one flop, spares included: {min(lengths)} to {max(lengths)} "
+                        f"({min(spares_per_chain)} to {max(spares_per_chain)} of them spare)")
+    else:
+        check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)})")
+        check(balanced, f"chains balanced within one flop: {min(lengths)} to {max(lengths)}")
 
     # Flow settings
     check(settings.get("MIN_ROUTING_LAYER") == "M2" and settings.get("MAX_ROUTING_LAYER") == "M7",

@@ -9,6 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 CHAIN_COUNT = 16
+SPARE_PREFIX = "spare_"
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 LEF_NAMES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef",
@@ -215,6 +216,7 @@ def main():
 
     netlist = Netlist(args.netlist, output_pins(args.lef_dir))
     scan_flops = {name for name, cell in netlist.cells.items() if kind(cell) == "scan_flop"}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
     domains = clock_domains(netlist)
     problems = list(netlist.conflicts)
     chains = []
@@ -234,7 +236,10 @@ def main():
                 problems.append(f"{flop} lies on chains {owner[flop]} and {index}")
             owner[flop] = index
     missing = sorted(scan_flops - owner.keys())
-    if missing:
+    if missing and spare_flops:
+        problems.append(f"{len(missing)} scan flops on no chain ({len(spare_flops.intersection(missing))} spare), "
+                        f"first {missing[0]}")
+    elif missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
 
     lengths = [len(flops) for flops in flop_lists]
@@ -286,13 +291,21 @@ def main():
         crossings.append(found)
 
     # Summary
-    lines = [f"{len(scan_flops)} scan flops, {len(netlist.cells)} cells"]
+    # Spare counts appear only when the netlist has spare flops: the reports of releases 1.0 to 1.3
+    # are committed views and are compared byte for byte.
+    def flop_count(flops):
+        if not spare_flops:
+            return f"{len(flops)} flops"
+        return f"{len(flops)} flops ({len(spare_flops.intersection(flops))} spare)"
+
+    spare_total = f" ({len(spare_flops)} spare)" if spare_flops else ""
+    lines = [f"{len(scan_flops)} scan flops{spare_total}, {len(netlist.cells)} cells"]
     for index, ((cells, inversions), flops) in enumerate(zip(chains, flop_lists)):
         if not flops:
             lines.append(f"chain {index:2d}: not traced")
             continue
         polarity = "inverted" if inversions % 2 else "true"
-        lines.append(f"chain {index:2d}: {len(flops)} flops, {inversions} inversions ({polarity}), "
+        lines.append(f"chain {index:2d}: {flop_count(flops)}, {inversions} inversions ({polarity}), "
                      f"{len(cells) - len(flops)} latches, {flops[0]} .. {flops[-1]}")
     lines += [f"problem: {text}" for text in problems[:50]]
     if len(problems) > 50:
@@ -306,7 +319,8 @@ def main():
             lines.append("not traced")
             continue
         polarity = "inverted" if inversions % 2 else "true"
-        lines.append(f"scan_in[{index}] to scan_out[{index}], {len(flops)} flops, {inversions} inversions ({polarity})")
+        lines.append(f"scan_in[{index}] to scan_out[{index}], {flop_count(flops)}, {inversions} inversions "
+                     f"({polarity})")
         runs = []
         for position, flop in enumerate(flops, 1):
             domain = domains.get(flop, "none")
