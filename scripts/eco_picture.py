@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the cells around an ECO: released cells grey, the ECO's own cells (eco1_*) red, from a DEF."""
+"""Picture of the cells in a part of a DEF: cells grey, those named with a prefix (eco1_*, spare_*) red."""
 
 import argparse
 import re
@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--pixels", type=int, default=900)
+    parser.add_argument("--grow", type=float, default=0.0, help="um added on every side of the named cells")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef_dir)
@@ -61,7 +62,8 @@ def main():
         else:
             kind = "released"
         counts[kind] += 1
-        top.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
+        grow = args.grow if kind == "eco" else 0.0
+        top.shapes(layers[kind]).insert(db.DBox(left - grow, bottom - grow, left + width + grow, bottom + height + grow))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -83,7 +85,8 @@ def main():
     view.zoom_box(db.DBox(x0, y0, x1, y1))
     height = int(args.pixels * (y1 - y0) / (x1 - x0))
     view.save_image(args.image, args.pixels, height)
-    print(f"{args.image}: {counts['eco']} ECO cells, {counts['released']} released cells, {counts['fill']} fill and decap")
+    print(f"{args.image}: {counts['eco']} cells named {args.prefix}*, {counts['released']} other cells, "
+          f"{counts['fill']} fill and decap")
 
 
 if __name__ == "__main__":
