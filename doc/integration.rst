@@ -817,3 +817,154 @@ before.
 
 The grid, the feed points and the ``VDD`` and ``VSS`` pins are 1.0's, so the top's power hookup is that of 1.1.
 The drop falls with the memories' power: the path banks no longer draw their clock current in every cycle.
+
+Release 1.4, spare cells for metal-only fixes
+---------------------------------------------
+
+Release 1.4 is release 1.3 with 68 groups of spare cells over the standard-cell area (``doc/plan.rst``, Release
+1.4), so that a later functional fix can be made in the metal and via masks alone. The function, the clocks,
+the constraints and the power goal are 1.3's, and the layout is made afresh from 1.3's netlist in 1.0's die,
+with 1.0's grid and feed points, so the top places it and hooks up its power as for 1.3. The top takes its views
+from ``views/spares/`` and ``build/views_spares/``. The figures below come from the final layout of R24 and its
+recorded sign-off (``runs/r23_spares.rst``).
+
+What stays as in 1.0: the die of 231.984 x 155.520 um and every one of the 288 pins of the LEF, each with the
+same shapes and layers (compared pin by pin with ``views/pscch_top.lef``), the pin order
+(``pscch_pin_order.txt`` is identical, and sign-off's frozen comparison with the 1.0 layout holds pins, pin order
+and outline), the 1,209 reserved M7 tracks and the port budgets. The scan chains are stitched anew over the
+functional and the spare flops: 16 chains of 747 and 748 flops with the same ports, 136 of the 11,967 flops
+spare. A test program written for 1.3's chains does not fit 1.4's, and the scan report in ``views/spares/``
+gives each chain's length and its spare flops.
+
+The spare list ``views/spares/pscch_spares.txt`` gives every spare's instance, function, master, group and
+lower-left corner, and each spare flop's chain and position from ``scan_in``. A fix made from it must clear the
+cell's dont_touch, free the inputs it uses from the group's tie net and leave the rest on it. A spare flop
+keeps its clock and its place on the chain, so only its D and the functional load on its QN change. Hold repair
+has put buffers between some spare flops' QN and the next SI, and those stay.
+
+.. list-table:: Timing models of 1.3 and 1.4 by interface (ps; capacitance in fF)
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Pins
+     - Arc
+     - 1.3, SS
+     - 1.4, SS
+     - 1.4, FF (1.3 in brackets)
+   * - ``sci_ready``
+     - setup
+     - 182.4 to 210.5
+     - 147.4 to 175.9
+     - 47.9 to 58.2 (73.6 to 83.9)
+   * - ``sci_ready``
+     - hold
+     - 111.1 to 123.2
+     - 146.1 to 158.5
+     - 105.7 to 112.1 (83.8 to 89.3)
+   * - ``sci_valid``, ``sci_data``
+     - clock to output
+     - 661.5 to 928.7
+     - 631.2 to 952.9
+     - 342.9 to 503.2 (352.4 to 524.0)
+   * - ``s_axis_*``
+     - setup
+     - 30.6 to 437.9
+     - 72.9 to 328.1
+     - -3.3 to 163.8 (-13.4 to 227.7)
+   * - ``s_axis_*``
+     - hold
+     - -30.5 to 143.8
+     - 12.0 to 130.9
+     - 61.9 to 111.6 (30.6 to 105.6)
+   * - ``s_axis_tready``
+     - clock to output
+     - 669.5 to 728.2
+     - 691.2 to 757.6
+     - 444.5 to 456.8 (423.6 to 436.2)
+   * - ``cfg_*``
+     - setup, hold, clock to output
+     - 20.9 to 58.5, 151.1 to 190.8, 562.7 to 654.0
+     - -3.2 to 29.8, 183.4 to 221.1, 612.1 to 717.3
+     - -20.4 to 7.1, 111.3 to 132.1, 312.5 to 343.9 (-6.9 to 20.7, 92.8 to 116.2, 290.0 to 315.4)
+   * - ``clk_core``, ``clk_cfg``
+     - pin capacitance
+     - 4.1 to 8.6
+     - 4.4 to 8.7
+     - 4.4 to 9.1 (4.2 to 9.1)
+   * - ``sci_data[95:85]``
+     - pin capacitance
+     - 23.6
+     - 26.7
+     - one tie-low net, as in 1.2 and 1.3
+
+Each figure is the largest value of its table, over the slews and loads that the table spans, and the range
+runs over the pins of the interface (``python3 scripts/compare_models.py --by-interface
+views/lowpower/pscch_top_ss.lib views/spares/pscch_top_ss.lib``, and ``_ff``). Every arc moves by some tens of
+picoseconds, because the cells are placed afresh around the spares. Two arcs grow that the top must check
+against the 1.4 model where it met the 1.3 model with little to spare: the clock-to-output of some ``sci_*``
+pins, by up to 89.6 ps at SS and 44.4 ps at FF, and the hold of some ``s_axis_*`` inputs, by up to 68.7 ps at
+SS and 37.2 ps at FF. The ``cfg_*`` clock-to-output grows by up to 72.2 ps at SS, against a 2 ns budget. Every
+arc still meets its port budget (sign-off's ``slack`` check).
+
+.. list-table:: Clock arrival at the port registers, release 1.4 (``make spares-checks``, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 516
+     - 264.2 (1.3: 242.8)
+     - 23.2 (1.3: 58.4)
+   * - ``clk_cfg``
+     - SS
+     - 73
+     - 264.6 (1.3: 230.5)
+     - 3.4
+   * - ``clk_core``
+     - FF
+     - 516
+     - 171.6 (1.3: 164.8)
+     - 20.5 (1.3: 56.7)
+   * - ``clk_cfg``
+     - FF
+     - 73
+     - 144.2 (1.3: 127.3)
+     - 4.6
+
+The tree of 1.4 reaches the port registers about 21 ps later at SS than 1.3's and spreads them over 23 ps
+rather than 58 ps, so the top balances its tree to the 1.4 arrival when it takes this release. One more port
+register than in 1.3 is counted, the spare flop that opens chain 0 behind ``scan_in[0]``.
+
+.. list-table:: Release 1.4 against 1.3 (R24 sign-off; 1.3 from R21)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Static drop, VDD
+     - 0.80% (5.6 mV) at ``u_decoder.u_bank_2``
+     - 0.80% (5.6 mV) at ``u_decoder.u_bank_2``
+   * - Static drop, VSS
+     - 0.60% (4.2 mV) at ``clkbuf_0_clk_core``
+     - 0.54% (3.8 mV) at ``clkbuf_2_0__f_clk_core``
+   * - Power on the workload, TT
+     - 30.1 mW
+     - 30.4 mW, 0.14 mW of it the spares
+   * - Vt mix of the standard cells
+     - SLVT 2.0%, LVT 4.7%, RVT 93.3%
+     - SLVT 1.6%, LVT 4.1%, RVT 94.4%
+   * - Placed standard cells
+     - 70,737
+     - 70,795, 1,564 of them spares
+
+The grid, the feed points and the ``VDD`` and ``VSS`` pins are 1.0's, so the top's power hookup is that of 1.3.
+Every figure here that rests on the SRAMs' abstract views is an estimate: the timing of every path into and out
+of a memory (their Liberty is typical only), the memories' power, which is their Liberty's clock and pin
+energies with the specification's macro figures added on top, and the drop, which follows from that power.
+Glitches are left out of the power, since sign-off's activity comes from a simulation without cell delays. The
+standard cells leak 30.19 uW at TT after recovery, 53.13 uW before.

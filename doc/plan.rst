@@ -1123,8 +1123,8 @@ are 1.3's, unchanged, and only the layout differs. The first metal-only fix on t
 own. We size the spares for a control change of about 40 gates and 4 flops near any control unit, made from the
 groups within 25 um of it.
 
-The figures below name their run. R23 is the first layout of the revision and R24 its recorded sign-off
-(``runs/r23_spares.rst``).
+The figures below name their run. R23 is the spare step tried five times at placement, R24 the final layout
+with its recorded sign-off, and R25 the release run (``runs/r23_spares.rst``).
 
 The spare group
 ~~~~~~~~~~~~~~~
@@ -1195,7 +1195,7 @@ lies beyond the cover, less a 1.5 um margin for legalization, gets a group at th
 of this is computed by query from the core box, the rows, the macros and the placement blockages in the global
 placement hook, so no coordinate is typed in.
 
-.. list-table:: Sites of the final layout (R23)
+.. list-table:: Sites of the final layout (R24)
    :header-rows: 1
    :widths: 60 40
 
@@ -1249,6 +1249,12 @@ Budgets
      - as for 1.3
      - as for 1.3
 
+A fix of 40 gates and 4 flops takes three groups (57 gates and 6 flops). On the final layout (R24), 14 groups lie
+within 25 um of some cell of the sequencer, 19 of the extractor and 14 of the configuration registers. Counted
+from each cell of those units, at least three groups lie within 25 um of 89% of the sequencer's cells, 62% of
+the extractor's and 96% of the registers', and at least two of every cell but 9% of the extractor's, which
+spreads from the SCI queue on the east edge to the middle of the die.
+
 A lattice of 6 rows would hold 57 coarse sites, but it leaves 15.6 um to the south and north edges, and in the
 first try the port buffers on the south edge lay up to 29 um from a group. With 7 rows the edges lie within the
 cover, at 11 more groups, and the share stays under 2.0%. The cover is measured from each functional cell's centre to the
@@ -1286,3 +1292,54 @@ A metal-only fix clears the spare's dont_touch, frees the inputs it needs from t
 the output to its loads. A spare flop keeps its clock and its place on its chain: the fix changes only its D and
 the functional load on QN. Note that hold repair may have put a buffer between a spare flop's QN and the next
 flop's SI, which a fix that loads QN must keep. Unused inputs of a used gate stay on the tie.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Final layout (R24; 1.3 from R21)
+   * - Power on the workload at TT
+     - at most 36.0 mW
+     - 30.44 mW (1.3: 30.06 mW)
+   * - Setup slack, both modes, SS
+     - at least 0
+     - +34.2 ps in ``func``, +4.84 ns in ``shift`` (1.3: +32.7 ps)
+   * - Hold slack, both modes, FF
+     - at least 0
+     - +17.92 ps, both modes (1.3: +18.44 ps)
+   * - Static drop, VDD and VSS
+     - at most 2.5% each
+     - 0.80% and 0.54% (1.3: 0.80% and 0.60%)
+   * - Vt mix after leakage recovery
+     - SLVT at most 28%, RVT at least 35%
+     - SLVT 1.6%, LVT 4.1%, RVT 94.4%, the spares counted
+   * - Spare groups, cells, area
+     - about 57 groups, 1.0% to 2.0% of the cell area
+     - 68 groups, 1,564 cells, 189.4 um2, 1.87%
+   * - Cover
+     - every functional cell within 25 um
+     - 22.98 um at worst, on the west edge
+   * - Utilization, final layout
+     - functional part within 51.5% to 54.5%
+     - 54.13% functional, 54.68% with the spares
+   * - Placed standard cells
+     - about 72,000
+     - 70,795, of them 1,564 spares (1.3: 70,737)
+   * - Deadline on the workload
+     - at most 90,000 cycles
+     - 57,408 cycles
+
+The spares draw 0.14 mW, nearly all of it the clock pins of the 136 spare flops, which sit on the register tree.
+Sign-off's power report by part gives the registers 6.07 mW (1.3: 5.92) and the clock tree and gates 3.18 mW
+(1.3: 2.94), the memories and the rest as in 1.3. The clock tree, built over 136 more sinks and around the
+groups, reaches the registers later than 1.3's: the launching registers of the memories see the clock at about
+261 ps at SS against 226 ps, while the memory pins arrive at 209.7 to 235.2 ps (1.3: 219.0 to 268.7 ps). The memory pins now lead their
+launching registers by 31.8 to 55.5 ps at SS (1.3: -10.8 to +16.3 ps), close to 1.0's aim, and hold repair
+inserted 5,093 buffers against 1.3's 6,511. That is why the block has fewer functional cells than 1.3 (69,231
+against 70,737) and stays under the plan's 72,000. Hold at the memory inputs is +25.5 ps at FF at worst
+(1.3: +27.6 ps).

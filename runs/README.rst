@@ -248,6 +248,26 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,136, 10,143, 10,162, 10,227
      - 68,866, 68,933, 69,462, 70,737
+   * - R23
+     - tree on 05d2d2a (1.4, spare step tries A to E)
+     - detailed placement, judged there; E kept (68 groups, 1.94% of the cell area, cover 22.8 um)
+     -
+     -
+     -
+     -
+     -
+     - 9,768 and 189 of spares
+     - 64,301 and 1,564 spares
+   * - R24
+     - 82182ac (1.4, final layout), views and record run at cccd4b0
+     - full sign-off of ``pscch_spares``, first FAIL (rebuilt, record: no views or rows yet), then PASS, recorded
+     - +34.2 (sign-off)
+     - 0
+     - +17.92 (sign-off)
+     - 0
+     - 0
+     - 10,324, of it 189 of spares
+     - 70,795, of it 1,564 spares
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
@@ -255,5 +275,6 @@ the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r0
 ``r11_ir_grid.rst`` (R11's grid), ``r12_closure.rst`` (R11, R12 and the release run), ``r13_eco1.rst``
 (R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
 grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run) and ``r18_lowpower.rst`` (R18 to
-R22, release 1.3: the power breakdown, the memory gates, the memory clock step, closure and the release run).
+R22, release 1.3: the power breakdown, the memory gates, the memory clock step, closure and the release run) and
+``r23_spares.rst`` (R23 to R25, release 1.4: the spare step, the final layout and the release run).
 Rows R14 to R16 are timed at 1,000 ps.

@@ -55,3 +55,17 @@ pscch_lowpower,setup_slack_ns,0.032701
 pscch_lowpower,synth_cells,59333
 pscch_lowpower,timed_endpoints,61975
 pscch_lowpower,wire_length_um,417644
+pscch_spares,bench_deadline_cycles,57408
+pscch_spares,cell_area_um2,10324.3
+pscch_spares,core_area_um2,34422.8
+pscch_spares,die_area_um2,36078.2
+pscch_spares,excepted_endpoints,830
+pscch_spares,exceptions,9
+pscch_spares,hold_slack_ns,0.017924
+pscch_spares,max_delays_ns,1.176
+pscch_spares,period_ns,1.176
+pscch_spares,power_mw,30.4426
+pscch_spares,setup_slack_ns,0.034156
+pscch_spares,synth_cells,59333
+pscch_spares,timed_endpoints,62383
+pscch_spares,wire_length_um,417406

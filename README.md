@@ -6,7 +6,7 @@ channel from its own DMRS, combines the antennas, demaps and descrambles the QPS
 code with a CRC-aided list decoder (L = 4) and sends one 96-bit SCI format 1-A record per candidate to the
 PSSCH scheduler. It is one flat ASAP7 block with ten SRAM macros, clocked at 850 MHz, and from release 1.2 also
 at 1 GHz as a second speed grade in the same outline. Release 1.3 is the 850 MHz block with its power
-recovered.
+recovered, and release 1.4 is 1.3 with spare cells for metal-only fixes.
 
 Release 1.1 adds the end-of-slot flag in bit 84 of the SCI record, so that the scheduler can tell from the
 record alone which one closes a slot. It was made as an ECO on the signed 1.0 layout: 67 cells beside the
@@ -27,14 +27,25 @@ patch in `lowpower/` puts a clock gate on each of the 14 memory clock pins, open
 access enable, and clocks each memory's read-data register only in the cycle after a read. Its layout hangs
 each memory gate on the register tree beside its macro.
 
+Release 1.4 is release 1.3 with 68 groups of spare cells over the standard-cell area, so that a later
+functional fix can be made in the metal and via masks alone. Each group holds 23 cells, tied low with every
+output open: four inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2 and XNOR2 gates, and two scan
+flops that lie on the chains and the clock tree like any other. The groups sit on a 24 um lattice over the core,
+with a finer set over the control units, so that every functional cell lies within 25 um of one. The sources
+are 1.3's, and only the layout changes (`flow/spares/`). The spare list for a fix is
+[views/spares/pscch_spares.txt](views/spares/pscch_spares.txt).
+
+![Spare groups of release 1.4 on its final layout (R24), drawn 1.5 um larger than they are](doc/spares_1.4.png)
+
 ![Routed layout of release 1.3, power recovered at 850 MHz (R21)](doc/layout_1.3.png)
 
-Pictures of the 1.1 and 1.2 layouts and of the ECO's cells are [doc/layout_1.1.png](doc/layout_1.1.png),
-[doc/layout_1.2.png](doc/layout_1.2.png) and [doc/eco1_cells.png](doc/eco1_cells.png).
+Pictures of the 1.1, 1.2 and 1.4 layouts and of the ECO's cells are [doc/layout_1.1.png](doc/layout_1.1.png),
+[doc/layout_1.2.png](doc/layout_1.2.png), [doc/layout_1.4.png](doc/layout_1.4.png) and
+[doc/eco1_cells.png](doc/eco1_cells.png).
 
-The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 and 1.3 at its end), the ports and
+The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 to 1.4 at its end), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.3 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
+[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.4 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
 are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
@@ -57,23 +68,29 @@ unchanged. 1.0 and 1.1 share one set of limits (`signoff/pscch.limits.toml`, `si
 (`signoff/pscch_1ghz.limits.toml`); 1.3 has 1.0's limits with the goal of at most 36.0 mW on the workload
 (`signoff/pscch_lowpower.limits.toml`), met at 30.06 mW.
 
-| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) |
-|---|---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) |
-| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass |
-| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% |
-| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes |
-| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid |
-| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% |
-| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) |
-| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
-| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 |
-| Power on the workload at TT | estimate 40 mW (1.3: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW |
-| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
-| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | |
+Release 1.4 has 1.3's limits (`signoff/pscch_spares.limits.toml`). Its final layout gave SIGNOFF PASS with 30
+checks in the record run of R24 on the build of cccd4b0 ([runs/r23_spares.rst](runs/r23_spares.rst),
+[signoff/r24_report_excerpt.txt](signoff/r24_report_excerpt.txt)), with the project's own checks passing
+(`make spares-checks`). The release run of all five configurations from a clean checkout is R25.
+
+| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) |
+|---|---|---|---|---|---|---|
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) |
+| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
+| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them |
+| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes |
+| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid |
+| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted |
+| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) |
+| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
+| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 |
+| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW |
+| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
+| Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group |
+| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | | |
 
 Power and IR include the specification's macro powers on top of the macros' abstract-view power, so they are
 conservative estimates, and every figure that touches the SRAM macros rests on their typical-only abstract
@@ -92,13 +109,16 @@ bounded reads), constraints at 1,000 ps, synthesis script, layout in the 1.0 out
 integration notes and the full sign-off of `pscch_1ghz`. For 1.3: the specification with the power breakdown
 and budgets, review rows P1 to P4, the RTL patch (memory and read-data clock gates), the layout with its
 memory clock step, views, integration notes and the recorded sign-off of `pscch_lowpower` with the power goal
-met.
+met. For 1.4: the specification of the spare groups, their spread and budgets, review rows S1 to S4, the spare
+step in the global placement hook, the spare check with its faults, the floorplan and scan checks counting the
+spares apart, views with the spare list, integration notes and the recorded sign-off of `pscch_spares`.
 
-The project's own checks passed on all four layouts: the floorplan and scan-chain check (on the placed 1.0
-design, on the final 1.1 DEF and on the placed and final 1.2 and 1.3 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
+The project's own checks passed on all five layouts: the floorplan and scan-chain check (on the placed 1.0
+design, on the final 1.1 DEF and on the placed and final 1.2, 1.3 and 1.4 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
 scan shift simulation through all 16 chains, the port-register clock report, the Vt mix, the abstract and
 timing-model checks, the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
-`make eco1-checks`, `make grade-checks`, `make lowpower-checks`), for 1.3 the clock at every memory
+`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`), for 1.4 the spare check on the placed and final layout,
+for 1.3 the clock at every memory
 pin and the timing at the memory inputs and the new gate enables against 1.0's (`make memory-clocks`), and for 1.2 the timing of every path from `sci_ready` with no queue
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
 `sci_ready`: `make sci-ready-fault`).
@@ -123,7 +143,13 @@ them at SS, where 1.0's came 13.7 to 82.7 ps ahead: with a clock gate's 96 to 11
 no earlier tap near the memories (three steps tried, `runs/r18_lowpower.rst`), so hold repair inserted 1,471
 more buffers than for 1.0 and the block has 70,737 cells. No register gating beyond the read-data registers
 was added (`doc/plan.rst`, Release 1.3). 1.3's port registers see the clock 46 ps earlier than 1.0's at SS,
-spread over 58 ps.
+spread over 58 ps. Release 1.4 has 68 spare groups rather than the plan's about 57, because a lattice of 7
+rows is needed to bring the core's south and north edges within the 25 um cover; the share stays at 1.87% of
+the cell area. Its worst functional cell lies 22.98 um from a group, on the west edge. Seen from each cell of
+the extractor, at least three groups lie within 25 um of 62% of its cells and at least two of 91%
+(`doc/plan.rst`, Release 1.4). Hold repair inserted 5,093 buffers against 1.3's 6,511, so 1.4 has 70,795
+placed cells where the plan expected about 72,000. Its scan chains differ from 1.3's (747 and 748 flops, 136
+spare), and its timing models move by up to 90 ps at SS against 1.3's (`doc/integration.rst`, Release 1.4).
 
 ## Building and testing
 
@@ -137,14 +163,17 @@ placement, the placed-design and floorplan checks, the equivalence proof of the 
 sign-off, the four-state reset check and the scan shift simulation of 1.0, the 1 GHz grade and 1.3 (about 9
 minutes on 15 cores), and last the faults of 1.3's own scripts: the power report by part on a stand-in run and
 three bad copies of it (`make power-report-faults`), and the memory clock step on 1.0's placed layout, whose
-memory pins have no gate, where it must stop (`make memory-gate-fault`). Sign-off's lock check needs the locked files beside the project and is not applicable in
+memory pins have no gate, where it must stop (`make memory-gate-fault`). After them it runs 1.4's flow through
+detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and
+the scan shift simulation on the placed design, and the faults of the spare check and of the floorplan check
+(`make spares-ci-flow`, `make spares-faults`). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
 `grade-leakage` and so on, in `build/1ghz/`), `make lowpower-STAGE` any stage of 1.3 (in `build/lowpower/`),
-`make views` the hand-off views of all four, `make eco1-checks`, `make grade-checks` and `make
-lowpower-checks` the project's checks of the 1.1, 1.2 and 1.3 layouts, and `make signoff` all four layouts and
-their whole sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every stage keys on the
+`make spares-STAGE` any layout stage of 1.4 (in `build/spares/`), `make views` the hand-off views of all five,
+`make eco1-checks`, `make grade-checks`, `make lowpower-checks` and `make spares-checks` the project's checks of
+the 1.1 to 1.4 layouts, and `make signoff` all five layouts and their whole sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every stage keys on the
 content of its inputs, so a rebuild redoes only what changed.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
@@ -156,15 +185,15 @@ which step, are in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; ROMs generated by `model/gen_roms.py` |
 | `sim/` | Simulation models of the SRAM macros and the clock-gate cell |
-| `lowpower/` | Release 1.3's RTL and design patches, applied after ECO 1's and the grade's, and its ICGx4 model |
+| `lowpower/` | Release 1.3's RTL and design patches, applied after ECO 1's and the grade's, and its ICGx4 model; release 1.4 uses them unchanged |
 | `tb/` | Top-level testbench |
 | `tests/` | Vectors (`cases/`), unit benches, model tests, reset and scan checks, planted faults |
 | `model/` | Reference model, ROM and vector generators |
 | `constraints/` | SDC by mode; the 1 GHz grade's in `constraints/1ghz/` |
-| `flow/` | Layout configuration and stage scripts; the grade's settings and grid in `flow/1ghz/`, 1.3's settings and memory clock step in `flow/lowpower/` |
+| `flow/` | Layout configuration and stage scripts; the grade's settings and grid in `flow/1ghz/`, 1.3's settings and memory clock step in `flow/lowpower/`, 1.4's spare step in `flow/spares/` |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | Sign-off configuration, locked limits, open items and report excerpts |
-| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), of 1.1 in `views/eco1/`, of 1.2 in `views/1ghz/` and of 1.3 in `views/lowpower/` |
+| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), of 1.1 in `views/eco1/`, of 1.2 in `views/1ghz/`, of 1.3 in `views/lowpower/` and of 1.4 in `views/spares/` with the spare list |
 | `eco/` | ECO 1: the RTL, testbench and vector patches, the gate module and the layout script |
 | `grade/` | The 1 GHz grade's RTL and design patches, applied after ECO 1's |
 | `tools/` | Tool command lines and notes |
