@@ -727,6 +727,8 @@ pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leak
 	$(call PICTURE,$(SPARES_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.4.png,0.375)
 	python3 scripts/eco_picture.py $(SPARES_RESULTS)/6_final.def $(BUILD)/pictures/spares_1.4.png --lef-dir $(KIT_LEF) \
 	  --area 0 0 231.984 155.52 --prefix spare_ --pixels 1400 --grow 1.5
+	python3 scripts/eco_picture.py $(SPARES_BASE)/3_place.def $(BUILD)/pictures/spares_placed_1.4.png --lef-dir $(KIT_LEF) \
+	  --area 0 0 231.984 155.52 --prefix spare_ --pixels 1400 --grow 1.5
 	$(call PICTURE,$(LOWPOWER_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.3.png,0.375)
 	$(call PICTURE,$(ECO1_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.1.png,0.375)
 	$(call PICTURE,$(GRADE_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.2.png,0.375)

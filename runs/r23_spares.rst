@@ -94,10 +94,15 @@ the scan shift simulation through all 16 chains. Its faults fail as they must (`
    spares_renamed: FAIL spare cells 91.9 um2 (759 cells in 33 groups), 0.93% of the functional cell area within 1.0% to 2.0%, adding 0.27 points (utilization 53.61% with them)
    spare_unchained: FAIL every scan flop in a chain (11966 of 11967, spare 135 of 136)
 
-.. figure:: ../doc/spares_1.4.png
+.. figure:: ../doc/spares_placed_1.4.png
 
-   The 68 spare groups (red, each drawn 1.5 um larger than it is) on the final layout; the grey blocks are the
-   ten memories.
+   The 68 spare groups (red, each drawn 1.5 um larger than it is) on the placed design of E; the grey blocks
+   are the ten memories. The light areas north-west and north-east of the LLR macros hold little logic, as in
+   1.3, and take their groups at the lattice's spacing.
+
+The picture shows every group whole and in rows, the blocked sites of the LLR band moved into the channels
+between the macro pairs and beside them, and no cluster of cells pushed aside: legalization moved cells by
+0.2 um on average, as for 1.3.
 
 R24: final layout
 -----------------
@@ -112,6 +117,16 @@ minutes:
    route         Number of violations = 0
    eco           10 input ports given back their buffer, 55 hold buffers, 120 delay cells for hold margin
    leakage       53.13 uW -> 30.19 uW at TT (43.2% less); RVT 94.4%, LVT 4.1%, SLVT 1.6% of 70,795 cells
+
+Global routing read much as for 1.3: 17.95% of the tracks in use (1.3: 17.78%), overflow on 164 gcell edges
+after the congestion passes, nearly all on M6 (1.3: 186), and the tightest area at (106.0, 71.8) um, in the
+channel below the LLR macros, at 93% of what detailed routing can fill (1.3: 94% at the same place). The groups
+add no congestion of their own, since their inputs reach a tie within a few microns and their outputs are
+open.
+
+.. figure:: ../doc/spares_1.4.png
+
+   The spare groups on the final layout.
 
 No spare moved from its place in the spare step to the final layout, and no gate or tie changed its master:
 leakage recovery leaves dont_touch cells alone, so the two LVT inverters of each group stay LVT. The spare list
