@@ -268,6 +268,17 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,324, of it 189 of spares
      - 70,795, of it 1,564 spares
+   * - R25
+     - 8472827, clean checkout
+     - release run of ``pscch``, ``pscch_eco1``, ``pscch_1ghz``, ``pscch_lowpower`` and ``pscch_spares``, PASS (30,
+       31, 31, 31 and 31 checks, lock compared, records equal)
+     - +31.3 (1.0, 1.1), +30.6 (1.2), +32.7 (1.3), +34.2 (1.4)
+     - 0
+     - +18.53, +18.55, +15.96, +18.44, +17.92
+     - 0
+     - 0
+     - 10,136, 10,143, 10,162, 10,227, 10,324
+     - 68,866, 68,933, 69,462, 70,737, 70,795
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),

@@ -205,3 +205,23 @@ final netlist.
 
 Not checked: the spares' use in an actual fix, which is a later release's; the group check finds a missing
 group by the gap in the numbering, so a missing last group would show only in the cover and the area.
+
+R25: release run
+----------------
+
+A clean checkout of 8472827 with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--release`` in 121 minutes:
+the five layouts (1.0, the grade and 1.3 side by side, then 1.4 from 1.3's stages), the project's checks of all
+five, the views and their checks, and ``signoff run --release`` on each configuration, two at a time
+(``signoff/r25_report_excerpt.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pscch: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS pscch_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pscch_1ghz: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pscch_lowpower: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pscch_spares: 31 passed; not applicable: antenna, levels, faults
+
+Every configuration compared the lock and its record (16 of 16 figures within 2% of ``runs/signoff.csv``). The
+1.3 and 1.4 final DEFs are byte for byte those of the working builds of R21 and R24. Memory use was not logged;
+``free`` showed about 20 GB in use at the points it was read.

@@ -50,12 +50,14 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0, 1.1, 1.2 and 1.3 are signed off.** The release commit is 1806025: on a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt the four layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
-`pscch_1ghz` and `pscch_lowpower`, with the lock compared and every recorded figure equal to
-`runs/signoff.csv`, and with the project's own checks passing on all four layouts (R22 release run, 86 minutes,
-at most 28 GB in use, [signoff/r22_report_excerpt.txt](signoff/r22_report_excerpt.txt): `pscch` 30 checks,
-`pscch_eco1` 31, `pscch_1ghz` 31 and `pscch_lowpower` 31, the frozen comparisons among them). The 1.0 figures
+**Releases 1.0 to 1.4 are signed off.** The release commit is 8472827: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the five layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
+`pscch_1ghz`, `pscch_lowpower` and `pscch_spares`, with the lock compared and every recorded figure equal to
+`runs/signoff.csv`, and with the project's own checks passing on all five layouts (R25 release run, 121 minutes,
+[signoff/r25_report_excerpt.txt](signoff/r25_report_excerpt.txt): `pscch` 30 checks, `pscch_eco1` 31,
+`pscch_1ghz` 31, `pscch_lowpower` 31 and `pscch_spares` 31, the frozen comparisons among them). The 1.4 layout
+it built is byte for byte the one of R24, and the figures of 1.0 to 1.3 equal their rows of `runs/signoff.csv`,
+as in their earlier release run (R22 on 1806025, [signoff/r22_report_excerpt.txt](signoff/r22_report_excerpt.txt)). The 1.0 figures
 come from the release run of R12 on a clean checkout of 4f2c014
 ([signoff/r12_report_excerpt.txt](signoff/r12_report_excerpt.txt)), the 1.1 figures from the record run of R13 on
 the build of 0122e2d ([runs/r13_eco1.rst](runs/r13_eco1.rst)), the 1.2 figures from the record run of R16 on the
@@ -68,10 +70,10 @@ unchanged. 1.0 and 1.1 share one set of limits (`signoff/pscch.limits.toml`, `si
 (`signoff/pscch_1ghz.limits.toml`); 1.3 has 1.0's limits with the goal of at most 36.0 mW on the workload
 (`signoff/pscch_lowpower.limits.toml`), met at 30.06 mW.
 
-Release 1.4 has 1.3's limits (`signoff/pscch_spares.limits.toml`). Its final layout gave SIGNOFF PASS with 30
-checks in the record run of R24 on the build of cccd4b0 ([runs/r23_spares.rst](runs/r23_spares.rst),
-[signoff/r24_report_excerpt.txt](signoff/r24_report_excerpt.txt)), with the project's own checks passing
-(`make spares-checks`). The release run of all five configurations from a clean checkout is R25.
+Release 1.4 has 1.3's limits (`signoff/pscch_spares.limits.toml`). Its figures come from the record run of R24
+on the build of cccd4b0 ([runs/r23_spares.rst](runs/r23_spares.rst),
+[signoff/r24_report_excerpt.txt](signoff/r24_report_excerpt.txt)), SIGNOFF PASS with 30 checks, and R25 repeated
+them.
 
 | Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) |
 |---|---|---|---|---|---|---|
