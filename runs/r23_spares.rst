@@ -223,5 +223,5 @@ five, the views and their checks, and ``signoff run --release`` on each configur
    SIGNOFF PASS pscch_spares: 31 passed; not applicable: antenna, levels, faults
 
 Every configuration compared the lock and its record (16 of 16 figures within 2% of ``runs/signoff.csv``). The
-1.3 and 1.4 final DEFs are byte for byte those of the working builds of R21 and R24. Memory use was not logged;
-``free`` showed about 20 GB in use at the points it was read.
+1.3 and 1.4 final DEFs are byte for byte those of the working build, the 1.4 one R24's. Memory use was not
+logged; ``free`` showed 20 GB in use at the one time it was read, during the first two sign-off runs.
