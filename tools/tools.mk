@@ -32,6 +32,9 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) $(
 # An ECO's gate module: $(call SYNTHESIZE_ECO,NETLIST,SDC,TOP,FILES,LOG)
 SYNTHESIZE_ECO = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 
+# A metal-only fix's gate module on the spare cells' masters: $(call SYNTHESIZE_SPARES,NETLIST,SDC,TOP,FILES,LOG)
+SYNTHESIZE_SPARES = gatesyn tools/synth_spares.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
 # Layout flow, one stage at a time
 LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
