@@ -277,6 +277,7 @@ views:
 	$(MAKE) --no-print-directory grade-views-layout
 	$(MAKE) --no-print-directory lowpower-views-layout
 	$(MAKE) --no-print-directory spares-views-layout
+	$(MAKE) --no-print-directory eco2-views-layout
 
 views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
@@ -292,7 +293,7 @@ views-layout: $(VIEW_SOURCE)/6_final.gds
 	  python3 scripts/vt_mix.py $(VIEW_SOURCE)/6_final.def; } > $(VIEWS)/pscch_vt_mix.txt
 	python3 scripts/scan_chains.py $(VIEWS)/pscch_top.v --lef-dir $(KIT_LEF) --hex $(VIEW_WORK)/pscch_scan.hex --report $(VIEWS)/pscch_scan.txt
 	$(if $(filter spares,$(GRADE)),$(call SPARE_DATABASE,$(VIEW_SOURCE)/6_final.odb,$(VIEW_WORK)/spares.txt,$(VIEW_WORK)/spares.log))
-	$(if $(filter spares,$(GRADE)),$(call CHECK_SPARES,$(VIEW_SOURCE)/6_final.def,$(VIEW_WORK)/spares.txt) --list $(VIEWS)/pscch_spares.txt > $(VIEW_WORK)/spare_check.log)
+	$(if $(filter spares,$(GRADE)),$(call CHECK_SPARES,$(VIEW_SOURCE)/6_final.def,$(VIEW_WORK)/spares.txt) $(if $(SPARE_USED),--used $(SPARE_USED)) --list $(VIEWS)/pscch_spares.txt > $(VIEW_WORK)/spare_check.log)
 	ls -l $(VIEWS)
 
 # Own checks of the views: the abstract against the final DEF, and each timing model against the
@@ -307,6 +308,7 @@ views-check:
 	$(MAKE) --no-print-directory grade-views-check-layout
 	$(MAKE) --no-print-directory lowpower-views-check-layout
 	$(MAKE) --no-print-directory spares-views-check-layout
+	$(MAKE) --no-print-directory eco2-views-check-layout
 
 views-check-layout:
 	mkdir -p $(VIEW_WORK)
@@ -615,9 +617,9 @@ SPARE_CHECK_DIR = $(FLOW_DIR)/spare_check
 spare-check:
 	mkdir -p $(SPARE_CHECK_DIR)
 	$(call SPARE_DATABASE,$(SPARE_LAYOUT).odb,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).spares.txt,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT))_database.log)
-	$(call CHECK_SPARES,$(SPARE_LAYOUT).def,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).spares.txt) > $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log \
-	  || { grep -e '^FAIL' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log; exit 1; }
-	grep -e 'spare groups' -e 'cover' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log
+	$(call CHECK_SPARES,$(SPARE_LAYOUT).def,$(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).spares.txt) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  > $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log || { grep -e '^FAIL' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log; exit 1; }
+	grep -e 'spare groups' -e 'cover' -e 'used spare' -e 'spare check' $(SPARE_CHECK_DIR)/$(notdir $(SPARE_LAYOUT)).log
 
 # The project's own checks of the revision's final layout: the spare check on the placed and the final layout,
 # floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
@@ -675,11 +677,162 @@ spares-faults:
 	rm $(SPARE_FAULTS)/spares_renamed.def $(SPARE_FAULTS)/spare_unchained.def
 	@echo "every bad spare layout was caught"
 
+# The spare check's faults of a used list, on a fixed layout with its list, each of which must fail with its own
+# message: $(call USED_LIST_FAULTS,DEF,REPORT,LIST,DIR)
+USED_LIST_FAULT_NAMES := used_unlisted:used.spare.missing.from.the.list free_listed:listed.spare.still.tied
+define USED_LIST_FAULTS
+for entry in $(USED_LIST_FAULT_NAMES); do \
+	  fault=$${entry%%:*}; message=$${entry##*:}; \
+	  python3 tests/spares/used_list_fault.py $$fault $(1) $(3) $(4)/$$fault.txt || exit 1; \
+	  if $(call CHECK_SPARES,$(1),$(2)) --used $(4)/$$fault.txt > $(4)/$$fault.log; then \
+	    echo "$$fault: the spare check passed a bad used list"; exit 1; \
+	  fi; \
+	  line=$$(grep -m 1 "^FAIL.*$$message" $(4)/$$fault.log) || { echo "$$fault: failed without its own message"; exit 1; }; \
+	  echo "$$fault: $$line"; \
+	done
+endef
+
+# The spare check with a used list, on a 1.4 layout with an empty list and on a copy of it with one spare NAND2
+# taken into use and its list, then that list's two faults
+USED_FAULT_LAYOUT ?= $(SPARES_RESULTS)/6_final
+USED_SPARE_FAULTS := $(BUILD)/spares/used_spare_faults
+.PHONY: used-spare-faults
+
+used-spare-faults:
+	rm -rf $(USED_SPARE_FAULTS)
+	mkdir -p $(USED_SPARE_FAULTS)
+	$(call SPARE_DATABASE,$(USED_FAULT_LAYOUT).odb,$(USED_SPARE_FAULTS)/layout.spares.txt,$(USED_SPARE_FAULTS)/layout_database.log)
+	echo '# no spare used' > $(USED_SPARE_FAULTS)/none.txt
+	$(call CHECK_SPARES,$(USED_FAULT_LAYOUT).def,$(USED_SPARE_FAULTS)/layout.spares.txt) --used $(USED_SPARE_FAULTS)/none.txt \
+	  > $(USED_SPARE_FAULTS)/none.log || { grep -e '^FAIL' -e 'spare check' $(USED_SPARE_FAULTS)/none.log; exit 1; }
+	python3 tests/spares/use_spare.py $(USED_FAULT_LAYOUT).def $(USED_SPARE_FAULTS)/layout.spares.txt $(USED_SPARE_FAULTS)
+	$(call CHECK_SPARES,$(USED_SPARE_FAULTS)/used_spare.def,$(USED_SPARE_FAULTS)/used_spare.spares.txt) \
+	  --used $(USED_SPARE_FAULTS)/used_spare.txt --list $(USED_SPARE_FAULTS)/used_spare.list > $(USED_SPARE_FAULTS)/used_spare.log \
+	  || { grep -e '^FAIL' -e 'spare check' $(USED_SPARE_FAULTS)/used_spare.log; exit 1; }
+	grep -e 'used spare' -e 'still tied' -e 'spare check' $(USED_SPARE_FAULTS)/used_spare.log
+	$(call USED_LIST_FAULTS,$(USED_SPARE_FAULTS)/used_spare.def,$(USED_SPARE_FAULTS)/used_spare.spares.txt,$(USED_SPARE_FAULTS)/used_spare.txt,$(USED_SPARE_FAULTS))
+	rm $(USED_SPARE_FAULTS)/used_spare.def
+	@echo "every bad used list was caught"
+
 # The revision's flow through placement, with the flow checks, the spare check, the floorplan and scan targets and
 # the scan shift simulation on the placed design, and the spare check's faults
 spares-ci-flow:
 	$(SPARES_MAKE) -j1 place checks floorplan-check spare-check scan-sim
 	$(MAKE) --no-print-directory spares-faults
+	$(MAKE) --no-print-directory used-spare-faults USED_FAULT_LAYOUT=$(SPARES_BASE)/3_place
+
+# Release 1.5, the deadline-missed flag made in metal on release 1.4's layout: 1.4's sources (the released ones with
+# eco/eco1/, grade/1ghz/ and lowpower/, in that order) with eco/eco2/ applied, in a copy of their own
+ECO2 := eco2
+ECO2_DIR := $(BUILD)/$(ECO2)
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
+ECO2_PATCHES := eco/$(ECO2)/series $(wildcard eco/$(ECO2)/*.patch)
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+.PHONY: eco2-src eco2-synth sources-eco2
+
+eco2-src: $(ECO2_SRC)/design.json
+
+$(KEYS)/eco2_src.key: FORCE
+	$(call content_key,design.json $(RELEASED_RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(ECO2_PATCHES) scripts/eco_copy.py,$(ECO2))
+
+$(ECO2_SRC)/design.json: $(KEYS)/eco2_src.key
+	python3 scripts/eco_copy.py eco/$(ECO1) grade/1ghz lowpower eco/$(ECO2) $(ECO2_SRC)
+
+# The patched RTL, synthesized as 1.3's and 1.4's sources were, for sign-off's equivalence with the fixed layout
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+$(KEYS)/eco2_synth.key: $(ECO2_SRC)/design.json FORCE
+	$(call content_key,$(ECO2_SRC)/design.json $(ECO2_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIZE))
+
+$(ECO2_SYNTH_NETLIST): SYNTH_DIR := $(ECO2_SYNTH_DIR)
+$(ECO2_SYNTH_NETLIST): RTL_FILES = $(ECO2_RTL_FILES)
+$(ECO2_SYNTH_NETLIST): $(KEYS)/eco2_synth.key
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# The fix's gates: the flag's and the drain register's next states and read data bit 10 as a module of their own,
+# synthesized onto the spare masters, with each port joined to a register, spare flop or D pin of 1.4's layout
+ECO2_GATE_MODULE := pscch_eco2_deadline_missed
+ECO2_GATES := $(ECO2_DIR)/gates/$(ECO2_GATE_MODULE).v
+ECO2_CONES := $(ECO2_DIR)/gates/gates.txt
+ECO2_RESULTS := $(BUILD)/spares/flow/results/asap7/pscch/$(ECO2)
+.PHONY: eco2 eco2-layout
+
+$(ECO2_GATES): eco/$(ECO2)/$(ECO2_GATE_MODULE).sv eco/$(ECO2)/deadline_missed.sdc tools/synth_spares.tcl
+	mkdir -p $(dir $@)
+	$(call SYNTHESIZE_SPARES,$@,eco/$(ECO2)/deadline_missed.sdc,$(ECO2_GATE_MODULE),eco/$(ECO2)/$(ECO2_GATE_MODULE).sv,$(dir $@)synth.log)
+
+$(ECO2_CONES): $(ECO2_GATES) eco/$(ECO2)/ports.txt scripts/eco_cone.py scripts/scan_chains.py
+	python3 scripts/eco_cone.py $(ECO2_GATES) --lef-dir $(KIT_LEF) --ports eco/$(ECO2)/ports.txt --out $@
+
+# The fix on 1.4's final layout, as a flow variant of 1.4's, whose stages it shares
+eco2: $(ECO2_CONES)
+	$(SPARES_MAKE) eco2-layout
+
+eco2-layout: $(ECO2_RESULTS)/6_final.gds
+
+$(KEYS)/eco2.key: $(LEAKAGE_RESULTS)/6_final.gds FORCE
+	$(call content_key,$(LEAKAGE_RESULTS)/6_final.odb $(LEAKAGE_RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_final.spef $(ECO2_CONES) eco/$(ECO2)/layout.tcl $(FLOW_FILES),$(LAYOUT_FLOW))
+
+$(ECO2_RESULTS)/6_final.gds: $(KEYS)/eco2.key
+	rm -rf $(ECO2_RESULTS)
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO2) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO2)/layout.tcl RUN_LOG_NAME_STEM=9_eco2 \
+	  ECO2_SOURCE_ODB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb ECO2_SOURCE_SDC=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.sdc \
+	  ECO2_SPEF=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.spef ECO2_CONES=$(CURDIR)/$(ECO2_CONES)
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO2) do-6_report do-gds
+
+# The project's own checks of the fixed layout: the spare check with the fix's list of used spares and that list's
+# two faults, floorplan and scan targets, Vt mix, routing layers and the M7 tracks, clock arrival at the port
+# registers, the four-state reset check of the patched RTL and of the fixed netlist, the equivalence proof of that
+# netlist with the patched RTL, and the scan shift simulation, whose chain report must equal 1.4's in views/spares/
+ECO2_USED := eco/$(ECO2)/used_spares.txt
+ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_EQ_DIR = $(realpath $(BUILD))/eco2/equivalence
+ECO2_SCAN_DIR := $(ECO2_DIR)/scan
+.PHONY: eco2-checks eco2-used-list
+
+eco2-checks: eco2 eco2-synth
+	$(MAKE) --no-print-directory eco2-used-list
+	$(SPARES_MAKE) spare-check SPARE_LAYOUT=$(ECO2_RESULTS)/6_final SPARE_USED=$(ECO2_USED)
+	rm -rf $(ECO2_CHECKS)
+	mkdir -p $(ECO2_CHECKS)
+	$(call SPARE_DATABASE,$(ECO2_RESULTS)/6_final.odb,$(ECO2_CHECKS)/final.spares.txt,$(ECO2_CHECKS)/final_database.log)
+	$(call USED_LIST_FAULTS,$(ECO2_RESULTS)/6_final.def,$(ECO2_CHECKS)/final.spares.txt,$(ECO2_USED),$(ECO2_CHECKS))
+	python3 scripts/check_floorplan.py $(ECO2_RESULTS)/6_final.def --config flow/spares/config.mk --routed
+	python3 scripts/vt_mix.py $(ECO2_RESULTS)/6_final.def
+	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO2_RESULTS)/6_final.def
+	for corner in SS FF; do $(call CLOCK_PORTS,$(ECO2_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(ECO2_RESULTS)/6_final.spef); done
+	$(MAKE) --no-print-directory xprop-rtl SIM_RTL="$(ECO2_RTL_FILES)" MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" VSCRIPTS=$(ECO2_DIR)/vscripts
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO2_RESULTS)/6_final.v VSCRIPTS=$(ECO2_DIR)/vscripts CELL_MODELS=$(CELL_MODELS)
+	rm -rf $(ECO2_EQ_DIR)
+	mkdir -p $(ECO2_EQ_DIR)/ref $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/hints
+	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(ECO2_EQ_DIR) EQ_LAYOUT=$(ECO2_RESULTS)/6_final.odb \
+	  RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR)
+	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO2_RESULTS)/6_final.def SCAN_DIR=$(ECO2_SCAN_DIR)
+	test "$$(head -n 1 views/spares/pscch_scan.txt | cut -d, -f1)" = "$$(head -n 1 $(ECO2_SCAN_DIR)/chains.txt | cut -d, -f1)"
+	diff <(tail -n +2 views/spares/pscch_scan.txt) <(tail -n +2 $(ECO2_SCAN_DIR)/chains.txt)
+	@echo "the fixed layout's scan flops and chains equal 1.4's in views/spares/pscch_scan.txt"
+
+# The committed list of used spares against the one that the fix's layout stage wrote
+eco2-used-list: eco2
+	diff <(grep -v '^#' $(ECO2_USED)) <(grep -v '^#' $(ECO2_RESULTS)/used_spares.txt)
+	@echo "$(ECO2_USED) lists the spares that the layout uses"
+
+# Hand-off views of the fixed layout, with the spare list naming each used spare's gate in the fix
+ECO2_VIEWS := $(BUILD)/views_$(ECO2)
+.PHONY: eco2-views-layout eco2-views-check-layout
+
+eco2-views-layout:
+	$(SPARES_MAKE) views-layout VIEW_SOURCE=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS) SPARE_USED=$(CURDIR)/$(ECO2_USED)
+
+eco2-views-check-layout:
+	$(SPARES_MAKE) views-check-layout VIEW_SOURCE=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS)
+
+sources-eco2: $(ECO2_SRC)/design.json
+	signoff run -j $(THREADS) signoff/pscch_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/sources_eco2
 
 # Clock arrival at every memory clock pin and hold and setup at the memory inputs, one corner a session,
 # for the 1.0 and the 1.3 final layouts
@@ -775,12 +928,12 @@ layer-faults: $(RESULTS)/3_place.odb
 	rm $(LAYER_FAULTS)/stack_on_reserved_track.def
 	@echo "every bad layout was caught"
 
-# Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade and release 1.3 beside the
-# flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so the
-# seven run at once. Release 1.4 starts from 1.3's stages, so its flow follows.
-ci: rtl model-tests grade-src lowpower-src
+# Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade, release 1.3 and release 1.5
+# beside the flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so
+# the eight run at once. Release 1.4 starts from 1.3's stages, so its flow follows, with the spare check's faults.
+ci: rtl model-tests grade-src lowpower-src eco2-src
 	$(MAKE) lowpower-rtl
-	$(MAKE) -j7 sources sources-eco1 sources-1ghz sources-lowpower ci-flow grade-ci-flow lowpower-ci-flow
+	$(MAKE) -j8 sources sources-eco1 sources-1ghz sources-lowpower sources-eco2 ci-flow grade-ci-flow lowpower-ci-flow
 	$(MAKE) power-report-faults memory-gate-fault
 	$(MAKE) spares-ci-flow
 
@@ -811,7 +964,7 @@ signoff-layouts:
 # The configurations write to folders of their own, so two runs go side by side (three would not fit in
 # memory), except when they record: each would then write runs/signoff.csv.
 SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
-.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares
+.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-eco2
 
 signoff-released:
 	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
@@ -827,6 +980,9 @@ signoff-lowpower: lowpower-synth
 
 signoff-spares: lowpower-synth
 	signoff run -j $(THREADS) signoff/pscch_spares.toml $(SIGNOFF_FLAGS)
+
+signoff-eco2: eco2-synth
+	signoff run -j $(THREADS) signoff/pscch_eco2.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)

@@ -317,7 +317,7 @@ copies them, and a slot always uses the copy of its own arm.
      - RO, W1C
      - [0] receiving, [1] decoding, [2] arm pending, [3] constructing, [4] arm done (set when the last arm's
        construction finished, cleared by the next accepted arm), [8] arm overrun (W1C), [9] timeout (W1C),
-       [14:12] output queue level
+       [10] deadline missed (W1C, from release 1.5, 0 in 1.0 to 1.4), [14:12] output queue level
    * - 0x000C
      - ``TIMEOUT``
      - RW
@@ -499,3 +499,45 @@ Release 1.3 is built from the sources of 1.2, so its output queue is 1.2's (The 
    * - Power on the workload at TT
      - 49.3 mW
      - at most 36.0 mW
+
+Release 1.5, the deadline-missed flag
+-------------------------------------
+
+Release 1.5 is release 1.4 with one bit added, ``STATUS`` bit 10, made in metal from 1.4's spare cells. The
+ports, pins, budgets, records and all other registers are those of 1.4. In releases 1.0 to 1.4 bit 10 is
+reserved and reads 0.
+
+The flag tells software that a slot's last record left too late for the PSSCH buffer. It is set when
+``DEADLINE`` takes a slot's figure and that figure is above 90,000 ``clk_core`` cycles, the bound of the
+specification. The saturated figure 0xFFFFF counts as above. The flag stays set until software writes
+``STATUS`` with bit 10 high or a core reset clears it, so a late slot is not lost behind the next slot's
+figure.
+
+``DEADLINE`` takes a slot's figure on the edge that accepts the slot's last record, and the flag is set on the
+next edge. For one cycle a read can see the new figure with the flag still clear, so software that polls
+``DEADLINE`` should read ``STATUS`` after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Bit 10
+   * - Slot whose figure is 90,000 cycles or less
+     - unchanged
+   * - Slot whose figure is above 90,000 cycles, the saturated 0xFFFFF included
+     - set, one cycle after ``DEADLINE`` takes the figure
+   * - Slot closed by the timeout whose figure is above 90,000 cycles
+     - set as for any other slot, and bit 9 is set too
+   * - Arm with a zero mask
+     - unchanged, since the arm gives no record and ``DEADLINE`` keeps the last slot's figure
+   * - ``STATUS`` write with bit 10 high
+     - cleared
+   * - ``STATUS`` write with bit 10 low
+     - unchanged
+   * - Set in the same cycle as a ``STATUS`` write with bit 10 high
+     - set, as for bits 8 and 9
+   * - Core reset (``rst_core_n``)
+     - cleared, and a slot that the reset cuts never closes, so it never sets the flag
+   * - ``clk_cfg`` reset alone (``rst_cfg_n``)
+     - unchanged

@@ -33,14 +33,33 @@ CARRIER_CFG_RESET = 0x11A
 TIMEOUT_RESET = 200000
 LLR_GAIN_RESET = 64
 
-# Releases of the record format: from 1.1 bit 84 flags the last record of a slot
-RELEASES = ("1.0", "1.1")
+# Sticky STATUS bits, each cleared by a write of one
+STATUS_OVERRUN = 8
+STATUS_TIMEOUT = 9
+STATUS_DEADLINE_MISSED = 10
+
+# DEADLINE figures in core cycles
+DEADLINE_LIMIT = 90000
+DEADLINE_SATURATED = 0xFFFFF
+
+# Releases of the record format: from 1.1 bit 84 flags the last record of a slot. Release 1.5 keeps
+# 1.1's records and adds the deadline-missed flag in STATUS.
+RELEASES = ("1.0", "1.1", "1.5")
+
+
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}; known: {', '.join(RELEASES)}")
 
 
 def end_of_slot_flag(release):
-    if release not in RELEASES:
-        raise ValueError(f"unknown release {release}; known: {', '.join(RELEASES)}")
+    check_release(release)
     return release != "1.0"
+
+
+def deadline_missed_flag(release):
+    check_release(release)
+    return release == "1.5"
 
 
 def carrier_address(carrier, offset):
@@ -121,11 +140,13 @@ class SlotResult:
 
 
 class Block:
-    def __init__(self, end_of_slot_flag=False):
+    def __init__(self, end_of_slot_flag=False, deadline_missed_flag=False):
         self.end_of_slot_flag = end_of_slot_flag
+        self.deadline_missed_flag = deadline_missed_flag
         self.reset()
 
     def reset(self):
+        """A core reset loses every register, the slot in flight and the pending arm."""
         self.cfg = [CARRIER_CFG_RESET] * CARRIERS
         self.dmrs_id = [0] * CARRIERS
         self.sci = [sci.SCI_RESET] * CARRIERS
@@ -134,9 +155,22 @@ class Block:
         self.pending = None
         self.working = None
         self.arm_overrun = False
+        self.timeout_seen = False
+        self.deadline = 0
+        self.deadline_missed = False
         self.sequence = 0
         self.intake = Intake()
         self.buffer = {}
+
+    def cfg_reset(self):
+        """A clk_cfg reset alone stops the register port's handshake and leaves every register of the core."""
+
+    # Register reads
+
+    def status(self):
+        """The sticky bits of STATUS. The untimed model has no live bits, so bits 4:0 and 14:12 read 0."""
+        return ((self.arm_overrun << STATUS_OVERRUN) | (self.timeout_seen << STATUS_TIMEOUT)
+                | (self.deadline_missed << STATUS_DEADLINE_MISSED))
 
     # Register writes
 
@@ -149,6 +183,13 @@ class Block:
             carriers = [CarrierSetting(self.cfg[c], self.dmrs_id[c], self.sci[c]) for c in range(CARRIERS)]
             self.pending = ArmSet(slot=data & 0x1F, mask=(data >> 8) & 0xF, llr_gain=self.llr_gain,
                                   carriers=carriers)
+        elif address == STATUS:
+            if (data >> STATUS_OVERRUN) & 1:
+                self.arm_overrun = False
+            if (data >> STATUS_TIMEOUT) & 1:
+                self.timeout_seen = False
+            if (data >> STATUS_DEADLINE_MISSED) & 1:
+                self.deadline_missed = False
         elif address == TIMEOUT:
             self.timeout = data & 0xFFFFFF
         elif address == LLR_GAIN:
@@ -170,11 +211,13 @@ class Block:
 
     # Slots
 
-    def run_slot(self, beats):
+    def run_slot(self, beats, deadline_cycles=0):
         """Arm the pending set, feed one slot's beats, close it and decode its candidates.
 
         The beats are taken as accepted while the slot is active. A slot whose carriers are not
-        all done after the last beat closes on the timeout.
+        all done after the last beat closes on the timeout. The model keeps no time, so the caller
+        gives the slot's figure for DEADLINE, the cycles from its last stored PSCCH beat to the
+        acceptance of its last record.
         """
         before = dict(self.intake.drops)
         arm, self.pending = self.pending, None
@@ -204,7 +247,19 @@ class Block:
                 last = self.end_of_slot_flag and remaining == 0
                 result.candidates.append(self.decode(c, sub, bool((mask >> sub) & 1), end_of_slot=last))
         result.drops = self.drop_delta(before)
+        self.timeout_seen |= result.timed_out
+        self.close_slot(deadline_cycles)
         return result
+
+    def close_slot(self, deadline_cycles):
+        """DEADLINE takes the slot's figure, and from release 1.5 a figure above the limit sets the flag.
+
+        In the block the flag follows DEADLINE by a cycle, and a write of one to bit 10 in that
+        cycle loses to the set. Only a slot that gives records closes here.
+        """
+        self.deadline = min(deadline_cycles, DEADLINE_SATURATED)
+        if self.deadline_missed_flag and self.deadline > DEADLINE_LIMIT:
+            self.deadline_missed = True
 
     def drop_delta(self, before):
         return {reason: self.intake.drops[reason] - before[reason] for reason in before}
@@ -262,7 +317,7 @@ def read_hex(path):
 
 def run_case(folder, release="1.0"):
     """Replay a tests/cases/<case> folder; returns the SlotResult of every slot."""
-    model = Block(end_of_slot_flag=end_of_slot_flag(release))
+    model = Block(end_of_slot_flag=end_of_slot_flag(release), deadline_missed_flag=deadline_missed_flag(release))
     results = []
     index = 0
     while (folder / f"slot{index}_cfg.hex").exists():

@@ -144,3 +144,110 @@ def test_zero_mask_arm_gives_no_flag():
     model = block.Block(end_of_slot_flag=True)
     model.write(block.ARM, block.arm_value(4, 0))
     assert model.run_slot([Beat(0, 1, k) for k in range(4)]).records == []
+
+
+# Deadline-missed flag
+
+def closed_slot(model, figure, slot=5, seed=80):
+    """One subchannel on carrier 0, closed with the given DEADLINE figure."""
+    model.write(block.carrier_address(0, block.CARRIER_CFG), block.carrier_cfg(1, False, 1))
+    model.write(block.ARM, block.arm_value(slot, 0b0001))
+    _, beats = slot_beats(random.Random(seed), 0, slot, 1, 1, False, 0, 44)
+    return model.run_slot(beats, deadline_cycles=figure)
+
+
+def missed(model):
+    return bool((model.status() >> block.STATUS_DEADLINE_MISSED) & 1)
+
+
+def test_deadline_flag_releases():
+    assert [block.deadline_missed_flag(r) for r in block.RELEASES] == [False, False, True]
+    assert block.end_of_slot_flag("1.5")
+    with pytest.raises(ValueError):
+        block.deadline_missed_flag("2.0")
+    assert not block.Block().deadline_missed_flag
+
+
+def test_flag_is_set_above_the_limit_only():
+    model = block.Block(deadline_missed_flag=True)
+    result = closed_slot(model, block.DEADLINE_LIMIT)
+    assert len(result.records) == 1
+    assert model.deadline == 90000 and not missed(model)
+    closed_slot(model, block.DEADLINE_LIMIT + 1)
+    assert model.deadline == 90001 and missed(model)
+    assert model.status() == 1 << 10
+
+
+def test_saturated_figure_counts_as_above():
+    for figure in (block.DEADLINE_SATURATED, block.DEADLINE_SATURATED + 1, 3 << 20):
+        model = block.Block(deadline_missed_flag=True)
+        closed_slot(model, figure)
+        assert model.deadline == 0xFFFFF and missed(model)
+
+
+def test_flag_clears_on_a_write_of_bit_10_only():
+    model = block.Block(deadline_missed_flag=True)
+    closed_slot(model, 120000)
+    model.write(block.STATUS, 0xFFFFFFFF & ~(1 << 10))
+    assert missed(model)
+    model.write(block.STATUS, 0)
+    assert missed(model)
+    model.write(block.STATUS, 1 << 10)
+    assert not missed(model) and model.deadline == 120000
+
+    # A later slot in time leaves it clear, a late one sets it again
+    closed_slot(model, 4000, slot=6)
+    assert not missed(model) and model.deadline == 4000
+    closed_slot(model, 95000, slot=7)
+    assert missed(model)
+
+
+def test_timeout_slot_sets_the_flag():
+    rng = random.Random(81)
+    model = block.Block(end_of_slot_flag=True, deadline_missed_flag=True)
+    model.write(block.carrier_address(0, block.CARRIER_CFG), block.carrier_cfg(1, True, 1))
+    model.write(block.ARM, block.arm_value(0, 1))
+    _, beats = slot_beats(rng, 0, 0, 1, 1, True, 0, 44)
+    result = model.run_slot(beats[:200], deadline_cycles=91000)
+    assert result.timed_out and len(result.records) == 1
+    assert model.status() == (1 << block.STATUS_TIMEOUT) | (1 << block.STATUS_DEADLINE_MISSED)
+    model.write(block.STATUS, 1 << block.STATUS_TIMEOUT)
+    assert model.status() == 1 << block.STATUS_DEADLINE_MISSED
+
+
+def test_core_reset_clears_the_flag_and_cfg_reset_leaves_it():
+    model = block.Block(deadline_missed_flag=True)
+    closed_slot(model, 100000)
+    model.cfg_reset()
+    assert missed(model) and model.deadline == 100000
+
+    # A core reset cuts the next slot before its close
+    model.write(block.ARM, block.arm_value(8, 0b0001))
+    model.reset()
+    assert not missed(model) and model.deadline == 0 and model.pending is None
+    result = model.run_slot([Beat(0, 1, k) for k in range(4)], deadline_cycles=200000)
+    assert result.records == [] and not missed(model) and model.deadline == 0
+
+
+def test_zero_mask_slot_never_sets_the_flag():
+    model = block.Block(deadline_missed_flag=True)
+    closed_slot(model, 150000)
+    model.write(block.STATUS, 1 << 10)
+    model.write(block.ARM, block.arm_value(9, 0))
+    result = model.run_slot([Beat(0, 1, k) for k in range(4)], deadline_cycles=200000)
+    assert result.records == [] and not missed(model)
+    assert model.deadline == 150000
+
+
+def test_flag_reads_zero_before_release_1_5():
+    for release in ("1.0", "1.1"):
+        model = block.Block(end_of_slot_flag=block.end_of_slot_flag(release),
+                            deadline_missed_flag=block.deadline_missed_flag(release))
+        closed_slot(model, block.DEADLINE_SATURATED)
+        assert model.deadline == 0xFFFFF and model.status() == 0
+
+
+def test_release_1_5_records_are_1_1_records():
+    older = block.Block(end_of_slot_flag=block.end_of_slot_flag("1.1"))
+    newer = block.Block(end_of_slot_flag=block.end_of_slot_flag("1.5"), deadline_missed_flag=True)
+    assert closed_slot(older, 95000).records == closed_slot(newer, 95000).records

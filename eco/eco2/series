@@ -1,0 +1,3 @@
+rtl.patch
+tb.patch
+bench.patch
