@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a placed or final pscch_top layout to release 1.4's plan."""
+"""Holds the spare cells of a placed or final pscch_top layout to release 1.4's plan, or to a fix's used list."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -120,7 +121,7 @@ def read_def(path):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         raise InputError(f"no UNITS in {path}")
-    design = {"units": int(units.group(1)), "components": {}, "nets": {}, "special": {}}
+    design = {"units": int(units.group(1)), "components": {}, "nets": {}, "special": {}, "inputs": set()}
 
     for entry in section(text, "COMPONENTS", path).split(";"):
         words = entry.split()
@@ -150,6 +151,13 @@ def read_def(path):
                                                   if inst != "*"]
     if not design["components"] or not design["nets"]:
         raise InputError(f"no components or no nets in {path}")
+
+    # Input ports drive their nets; without a PINS section no net counts as driven from a port
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if pins:
+        for name, direction in re.findall(r"^\s*- (\S+) \+ NET \S+.*?\+ DIRECTION (\w+)", pins.group(1), re.M):
+            if direction == "INPUT":
+                design["inputs"].add(unescape(name))
     return design
 
 
@@ -174,6 +182,30 @@ def read_database(path):
     return cells
 
 
+# Used list: instance, master, the fix's gate it implements and its distance in um
+
+def read_used(path):
+    if not os.path.isfile(path):
+        raise InputError(f"no used-spare list {path}")
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                distance = float(words[3]) if len(words) == 4 else None
+            except ValueError:
+                distance = None
+            if distance is None or not math.isfinite(distance) or distance < 0 or words[2] == "-":
+                raise InputError(f"used-spare list line {number} does not parse: {line.strip()[:80]}")
+            name, master, gate, _ = words
+            if name in used:
+                raise InputError(f"used-spare list line {number} names {name} again")
+            used[name] = {"master": master, "gate": gate, "distance": distance}
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or final DEF")
@@ -181,12 +213,14 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--list", help="write the spare list for hand-off here")
+    parser.add_argument("--used", help="spares a metal-only fix has taken into use")
     arguments = parser.parse_args()
 
     try:
         masters = read_lef(arguments.lef_dir)
         design = read_def(arguments.def_file)
         database = read_database(arguments.database)
+        used = read_used(arguments.used) if arguments.used else None
     except (InputError, OSError, ValueError, IndexError) as error:
         check(False, f"inputs read: {error}")
         return summary()
@@ -289,7 +323,7 @@ def main():
           f"(only in the DEF: {listed(only_def) or 'none'}; only in the database: {listed(only_database) or 'none'}; "
           f"other master: {listed(other_master) or 'none'})")
 
-    # Inputs on the group's own ties
+    # What drives each spare input
     def tie_of(net, group):
         drivers = [(inst, pin) for inst, pin in connections_of(net)
                    if inst in components and pin in pins_of(inst, "OUTPUT")]
@@ -297,25 +331,87 @@ def main():
                and spares[inst]["group"] == group and pin == "L"]
         return own[0] if len(drivers) == 1 and own else None
 
-    tied = 0
-    off_tie = []
+    def drivers_of(net):
+        return [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                if (inst == "PIN" and pin in design["inputs"])
+                or (inst in components and pin in pins_of(inst, "OUTPUT"))]
+
+    def kind_of(net, group):
+        if net and tie_of(net, group):
+            return "own tie"
+        drivers = drivers_of(net) if net else []
+        if len(drivers) != 1:
+            return "other"
+        inst, _ = drivers[0]
+        if inst != "PIN" and components[inst]["master"].startswith("TIE"):
+            return "tie"
+        return "functional"
+
+    kinds = {}
     for name, spare in sorted(spares.items()):
         if spare["function"] == TIE:
             continue
         inputs = ["D"] if spare["function"] == FLOP else pins_of(name, "INPUT")
-        for pin in inputs:
-            net = net_of_pin.get((name, pin))
-            if net and tie_of(net, spare["group"]):
+        kinds[name] = {pin: kind_of(net_of_pin.get((name, pin)), spare["group"]) for pin in inputs}
+
+    def pin_text(name, pin):
+        return f"{name}/{pin} on {net_of_pin.get((name, pin)) or 'no net'}"
+
+    # Used spares against the list
+    chosen = set(used or {})
+    unlisted_use = set()
+    if used is not None:
+        unlisted_use = {name for name, pins in kinds.items() if name not in chosen and "functional" in pins.values()}
+        present = sorted(name for name in chosen if name in spares and spares[name]["function"] != TIE)
+        absent = sorted(name for name in chosen if name not in spares)
+        used_flops = [name for name in present if spares[name]["function"] == FLOP]
+        check(not absent, f"every listed spare in the layout ({len(used)} listed, {len(present) - len(used_flops)} "
+                          f"gates and {len(used_flops)} flops; not in the layout: {listed(absent) or 'none'})")
+        other_master = [f"{name} is {spares[name]['master']}, listed {used[name]['master']}"
+                        for name in sorted(chosen) if name in spares and spares[name]["master"] != used[name]["master"]]
+        check(not other_master, f"every listed spare of its listed master "
+                                f"(other master: {listed(other_master) or 'none'})")
+        listed_ties = sorted(name for name in chosen if name in spares and spares[name]["function"] == TIE)
+        check(not listed_ties, f"no tie cell listed as used (ties listed: {listed(listed_ties) or 'none'})")
+        implementers = defaultdict(list)
+        for name, entry in used.items():
+            implementers[entry["gate"]].append(name)
+        twice = [f"{gate} by {' and '.join(sorted(names))}" for gate, names in implementers.items() if len(names) > 1]
+        check(not twice, f"every gate of the fix implemented by one spare "
+                         f"({len(implementers)} gates; named twice: {listed(twice) or 'none'})")
+
+        in_use = [name for name, pins in kinds.items() if "functional" in pins.values()]
+        check(not unlisted_use, f"no used spare missing from the list ({len(in_use)} spares with an input on a "
+                                f"functional net, {len(present)} listed; missing: {listed(unlisted_use) or 'none'})")
+        still_tied = [pin_text(name, pin) for name in present for pin, kind in kinds[name].items()
+                      if kind in ("own tie", "tie")]
+        check(not still_tied, f"no listed spare still tied ({len(present)} listed; "
+                              f"input on a tie: {listed(still_tied) or 'none'})")
+        functional_pins = sum(1 for name in present for kind in kinds[name].values() if kind == "functional")
+        loose = [pin_text(name, pin) for name in present for pin, kind in kinds[name].items() if kind == "other"]
+        check(not loose, f"every input of a used spare driven by one functional cell or input port "
+                         f"({functional_pins} pins; undriven, on a rail or with several drivers: "
+                         f"{listed(loose) or 'none'})")
+
+    # Free spares on the group's own ties
+    scope = "" if used is None else "free "
+    free = sorted(name for name in spares if name not in chosen and name not in unlisted_use)
+    tied = 0
+    off_tie = []
+    for name in free:
+        for pin, kind in kinds.get(name, {}).items():
+            if kind == "own tie":
                 tied += 1
             else:
-                off_tie.append(f"{name}/{pin} on {net or 'no net'}")
-    check(not off_tie, f"every spare gate input and spare flop D on a tie net of its own group "
+                off_tie.append(pin_text(name, pin))
+    check(not off_tie, f"every {scope}spare gate input and spare flop D on a tie net of its own group "
                        f"({tied} pins; not on a tie: {listed(off_tie) or 'none'})")
 
-    # Gate outputs open
+    # Free gate outputs open
     outputs = 0
     driving = []
-    for name, spare in sorted(spares.items()):
+    for name in free:
+        spare = spares[name]
         if spare["function"] in (FLOP, TIE):
             continue
         for pin in pins_of(name, "OUTPUT"):
@@ -324,7 +420,7 @@ def main():
             others = [connection for connection in connections_of(net) if connection != (name, pin)] if net else []
             if others:
                 driving.append(f"{name}/{pin} drives {net}")
-    check(not driving, f"every spare gate output open ({outputs} outputs; driving: {listed(driving) or 'none'})")
+    check(not driving, f"every {scope}spare gate output open ({outputs} outputs; driving: {listed(driving) or 'none'})")
 
     # Database: supplies, dont_touch, placement
     in_database = sorted(name for name in spares if name in database)
@@ -332,14 +428,24 @@ def main():
                   if database[name][supply] != supply]
     check(not unsupplied, f"VDD and VSS on every spare in the database ({len(in_database)} cells; "
                           f"offenders: {listed(unsupplied) or 'none'})")
+    free_in_database = [name for name in free if name in database]
     touch_wrong = []
-    for name in in_database:
+    for name in free_in_database:
         wanted = spares[name]["function"] != FLOP
         if database[name]["dont_touch"] != wanted:
             touch_wrong.append(f"{name} dont_touch {int(database[name]['dont_touch'])}")
-    marked = sum(1 for name in in_database if database[name]["dont_touch"])
-    check(not touch_wrong, f"dont_touch on every spare gate and tie and on no spare flop ({marked} set, "
-                           f"{len(flops)} flops; wrong: {listed(touch_wrong) or 'none'})")
+    marked = sum(1 for name in free_in_database if database[name]["dont_touch"])
+    free_flops = sum(1 for name in free if spares[name]["function"] == FLOP)
+    check(not touch_wrong, f"dont_touch on every {scope}spare gate and tie and on no spare flop ({marked} set, "
+                           f"{free_flops} flops; wrong: {listed(touch_wrong) or 'none'})")
+
+    # A listed spare with every input still on a tie is reported once, as still tied, and not again here
+    if used is not None:
+        rewired = [name for name in present if name in database
+                   and not all(kind in ("own tie", "tie") for kind in kinds[name].values())]
+        still_set = [name for name in rewired if database[name]["dont_touch"]]
+        check(not still_set, f"dont_touch cleared on every used spare ({len(rewired)} rewired spares; "
+                             f"still set: {listed(still_set) or 'none'})")
     unfirm = [f"{name} {database[name]['status']}" for name in in_database if database[name]["status"] != "FIRM"]
     spread = []
     for group in whole:
@@ -406,8 +512,9 @@ def main():
         on_chain = sum(1 for chain, _ in chain_of.values() if chain == k)
         check(ended, f"scan chain {k}: scan_in[{k}] to scan_out[{k}], {length} flops, {on_chain} spare"
                      + ("" if ended else f", broken {stop}"))
+    used_note = "" if used is None else f", {len(used_flops)} used"
     off_chain = [name for name in flops if name not in chain_of]
-    check(not off_chain, f"every spare flop on a scan chain ({len(flops) - len(off_chain)} of {len(flops)}; "
+    check(not off_chain, f"every spare flop on a scan chain ({len(flops) - len(off_chain)} of {len(flops)}{used_note}; "
                          f"off a chain: {listed(off_chain) or 'none'})")
 
     # Clock and scan enable, traced back to their ports
@@ -441,7 +548,7 @@ def main():
         lost = [f"{name}/{pin} on {net_of_pin.get((name, pin)) or 'no net'}"
                 for name, depth in depths.items() if depth is None]
         deepest = max((depth for depth in depths.values() if depth is not None), default=0)
-        check(not lost, f"every spare flop {label} {port} ({len(flops) - len(lost)} of {len(flops)}, "
+        check(not lost, f"every spare flop {label} {port} ({len(flops) - len(lost)} of {len(flops)}{used_note}, "
                         f"up to {deepest} cells from the port; lost: {listed(lost) or 'none'})")
 
     # Cover: each functional cell's centre within COVER_UM (Manhattan) of a whole group's centre
@@ -452,8 +559,13 @@ def main():
             width, height = height, width
         return x / units, y / units, x / units + width, y / units + height
 
+    # With a used list we measure to the groups still whole and free and only report it, since a group that
+    # gave up a spare to the fix is no longer whole
+    occupied = {spares[name]["group"] for name in chosen | unlisted_use if name in spares}
     centres = {}
     for group in whole:
+        if group in occupied:
+            continue
         boxes = [box(name) for name, spare in spares.items()
                  if spare["group"] == group and components[name]["location"]]
         if not boxes:
@@ -478,21 +590,31 @@ def main():
         where = f"worst {name} at ({point[0]:.3f}, {point[1]:.3f}) um, {distance:.2f} um from g{group:02d}"
     else:
         where = "no whole group or no placed functional cell"
-    check(name is not None and distance <= COVER_UM and not unplaced,
-          f"{COVER_UM:g} um cover: every functional cell ({len(functional)}) within {COVER_UM:g} um of a whole "
-          f"group's centre ({len(centres)} groups), {where}" + (f"; unplaced: {listed(unplaced)}" if unplaced else ""))
+    if used is None:
+        check(name is not None and distance <= COVER_UM and not unplaced,
+              f"{COVER_UM:g} um cover: every functional cell ({len(functional)}) within {COVER_UM:g} um of a whole "
+              f"group's centre ({len(centres)} groups), {where}"
+              + (f"; unplaced: {listed(unplaced)}" if unplaced else ""))
+    else:
+        print(f"INFO {COVER_UM:g} um cover over the {len(centres)} of {len(groups)} groups whose cells are all free, "
+              f"{where}" + (f"; unplaced: {listed(unplaced)}" if unplaced else "") +
+              f" (reported, not held, since a group with a used spare is no longer whole)")
 
     # Hand-off list
     if arguments.list:
+        gate_column = "" if used is None else " gate"
+        gate_note = "" if used is None else "; gate of the fix a used spare implements, - when free"
         with open(arguments.list, "w") as handle:
             handle.write(f"# spare cells of {os.path.basename(arguments.def_file)}: instance function master group "
-                         f"x_um y_um chain position (lower-left corner; chain and position from scan_in, flops only)\n")
+                         f"x_um y_um chain position{gate_column} (lower-left corner; chain and position from scan_in, "
+                         f"flops only{gate_note})\n")
             for name, spare in sorted(spares.items(), key=lambda item: (item[1]["group"], item[0])):
                 location = components[name]["location"]
                 x, y = (f"{value / units:.3f}" for value in location) if location else ("-", "-")
                 chain, position = (str(value) for value in chain_of[name]) if name in chain_of else ("-", "-")
+                gate = "" if used is None else " " + (used[name]["gate"] if name in used else "-")
                 handle.write(f"{name} {spare['function']} {spare['master']} g{spare['group']:02d} {x} {y} "
-                             f"{chain} {position}\n")
+                             f"{chain} {position}{gate}\n")
         print(f"spare list: {len(spares)} cells written to {arguments.list}")
 
     return summary()

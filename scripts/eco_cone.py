@@ -17,7 +17,7 @@ def read_ports(path):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if len(words) < 3 or words[1] not in ("pop_n", "register", "target"):
+        if len(words) < 3 or words[1] not in ("pop_n", "register", "target", "spare_flop", "d_net", "spare_target"):
             sys.exit(f"{path}:{number}: unreadable line")
         joins[words[0]] = words[1:]
     return joins
@@ -42,8 +42,8 @@ def main():
         if cell.startswith(BOUNDARY):
             sys.exit(f"the gate module holds {name} ({cell}); it may hold plain gates only")
     used = {netlist.resolve(net) for pins in netlist.pins.values() for net in pins.values()}
-    targets = [(port, words) for port, words in joins.items() if words[0] == "target"]
-    sources = {port: words for port, words in joins.items() if words[0] != "target"}
+    targets = [(port, words) for port, words in joins.items() if words[0] in ("target", "spare_target")]
+    sources = {port: words for port, words in joins.items() if words[0] not in ("target", "spare_target")}
     for port in sources:
         if netlist.resolve(port) in netlist.driver:
             sys.exit(f"{port} is driven inside the module but joined as a source")
@@ -82,7 +82,7 @@ def main():
             connections = " ".join(f"{p}={netlist.resolve(n)}" for p, n in sorted(netlist.pins[name].items()))
             out.write(f"gate {name} {netlist.cells[name]} {connections}\n")
         for port, words in targets:
-            out.write(f"target {words[1]} {words[2]} {netlist.resolve(port)}\n")
+            out.write(f"{words[0]} {words[1]} {words[2]} {netlist.resolve(port)}\n")
     print(f"{len(ordered)} gates from {len([p for p in sources if p in used])} sources into {len(targets)} pins")
 
 
