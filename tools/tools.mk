@@ -66,7 +66,7 @@ FLOW_ERRORS = grep -H -E '^\[ERROR|^Error' $(CHECK_DIR)/*.log
 # Equivalence of the placed netlist with the RTL, run in the real folder with its inputs one level down
 EQ_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	-o $(EQ_DIR)/ref/$(TOP).v --findings $(EQ_DIR)/ref/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-EQ_NETLIST = ODB_FILE=$(1) VERILOG_FILE=$(EQ_DIR)/net/$(TOP).v \
+EQ_NETLIST = ODB_FILE=$(1) VERILOG_FILE=$(EQ_DIR)/net/$(TOP).v REGISTER_NAMES="$(EQ_REGISTER_NAMES)" \
 	$(LAYPNR) -exit -no_splash scripts/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 EQ_LOG = $(EQ_DIR)/eqcheck.log
 EQUIVALENCE = cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
