@@ -796,7 +796,7 @@ ECO2_SCAN_DIR := $(ECO2_DIR)/scan
 
 eco2-checks: eco2 eco2-synth
 	$(MAKE) --no-print-directory eco2-used-list
-	$(SPARES_MAKE) spare-check SPARE_LAYOUT=$(ECO2_RESULTS)/6_final SPARE_USED=$(ECO2_USED)
+	$(SPARES_MAKE) spare-check SPARE_LAYOUT=$(ECO2_RESULTS)/6_final SPARE_USED=$(ECO2_USED) SPARE_CHECK_DIR=$(ECO2_DIR)/spare_check
 	rm -rf $(ECO2_CHECKS)
 	mkdir -p $(ECO2_CHECKS)
 	$(call SPARE_DATABASE,$(ECO2_RESULTS)/6_final.odb,$(ECO2_CHECKS)/final.spares.txt,$(ECO2_CHECKS)/final_database.log)
@@ -809,8 +809,11 @@ eco2-checks: eco2 eco2-synth
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO2_RESULTS)/6_final.v VSCRIPTS=$(ECO2_DIR)/vscripts CELL_MODELS=$(CELL_MODELS)
 	rm -rf $(ECO2_EQ_DIR)
 	mkdir -p $(ECO2_EQ_DIR)/ref $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/hints
+	awk 'NR == FNR { if ($$1 !~ /^#/) register["flop:" $$1] = $$2; next } \
+	  $$3 in register { print $$1, register[$$3]; found++ } END { exit found != 2 }' \
+	  eco/$(ECO2)/registers.txt $(ECO2_USED) > $(ECO2_DIR)/register_names.txt
 	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(ECO2_EQ_DIR) EQ_LAYOUT=$(ECO2_RESULTS)/6_final.odb \
-	  RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR)
+	  RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR) EQ_REGISTER_NAMES=$(CURDIR)/$(ECO2_DIR)/register_names.txt
 	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO2_RESULTS)/6_final.def SCAN_DIR=$(ECO2_SCAN_DIR)
 	test "$$(head -n 1 views/spares/pscch_scan.txt | cut -d, -f1)" = "$$(head -n 1 $(ECO2_SCAN_DIR)/chains.txt | cut -d, -f1)"
 	diff <(tail -n +2 views/spares/pscch_scan.txt) <(tail -n +2 $(ECO2_SCAN_DIR)/chains.txt)
@@ -869,14 +872,17 @@ power-report-faults:
 memory-gate-fault: $(RESULTS)/$(PLACED_STAGE).odb
 	$(call MEMORY_GATE_FAULT,$(RESULTS)/$(PLACED_STAGE).odb,$(FLOW_DIR)/memory_gate_fault.log)
 
-# Layout pictures for the README and run records: the whole 1.1 to 1.4 layouts, the spare groups of 1.4 and the
-# cells of the ECO's corner beside the output queue
+# Layout pictures for the README and run records: the whole 1.1 to 1.5 layouts, the spare groups of 1.4, the spares
+# that 1.5 uses and the cells of the ECO's corner beside the output queue
 PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3) $(4) \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 .PHONY: pictures
 
-pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leakage
+pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leakage eco2
 	mkdir -p $(BUILD)/pictures
+	$(call PICTURE,$(ECO2_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.5.png,0.375)
+	python3 scripts/eco_picture.py $(ECO2_RESULTS)/6_final.def $(BUILD)/pictures/eco2_spares_1.5.png --lef-dir $(KIT_LEF) \
+	  --area 50 0 135 60 --names $(ECO2_USED) --pixels 1400 --grow 0.5
 	$(call PICTURE,$(SPARES_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.4.png,0.375)
 	python3 scripts/eco_picture.py $(SPARES_RESULTS)/6_final.def $(BUILD)/pictures/spares_1.4.png --lef-dir $(KIT_LEF) \
 	  --area 0 0 231.984 155.52 --prefix spare_ --pixels 1400 --grow 1.5
@@ -949,17 +955,18 @@ signoff: signoff-layouts closure-checks floorplan-check xprop views
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	$(MAKE) -k -j4 eco1-checks grade-checks lowpower-checks spares-checks || status=1; \
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares || status=1; \
+	$(MAKE) -k -j5 eco1-checks grade-checks lowpower-checks spares-checks eco2-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-eco2 || status=1; \
 	exit $$status
 
 # The final layouts of 1.0, the grade and 1.3 share no files, so they are built side by side, and 1.4, which
-# starts from 1.3's stages, after them.
+# starts from 1.3's stages, after them, then the fix on 1.4's layout.
 .PHONY: signoff-layouts
 
 signoff-layouts:
 	$(MAKE) --no-print-directory -j3 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage lowpower-leakage
 	$(MAKE) --no-print-directory spares-leakage
+	$(MAKE) --no-print-directory eco2
 
 # The configurations write to folders of their own, so two runs go side by side (three would not fit in
 # memory), except when they record: each would then write runs/signoff.csv.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the cells in a part of a DEF: cells grey, those named with a prefix (eco1_*, spare_*) red."""
+"""Picture of the cells in a part of a DEF: cells grey, those named with a prefix (eco1_*, spare_*) or listed red."""
 
 import argparse
 import re
@@ -31,7 +31,15 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--pixels", type=int, default=900)
     parser.add_argument("--grow", type=float, default=0.0, help="um added on every side of the named cells")
+    parser.add_argument("--names", help="a list whose first column names the cells to draw red, in place of --prefix")
     args = parser.parse_args()
+
+    listed = None
+    if args.names:
+        listed = {line.split()[0] for line in Path(args.names).read_text().splitlines()
+                  if line.strip() and not line.startswith("#")}
+        if not listed:
+            raise SystemExit(f"{args.names} lists no cell")
 
     sizes = macro_sizes(args.lef_dir)
     text = Path(args.def_file).read_text()
@@ -55,7 +63,8 @@ def main():
         left, bottom = int(x) / units, int(y) / units
         if left > x1 or left + width < x0 or bottom > y1 or bottom + height < y0:
             continue
-        if name.replace("\\", "").startswith(args.prefix):
+        plain = name.replace("\\", "")
+        if (plain in listed) if listed is not None else plain.startswith(args.prefix):
             kind = "eco"
         elif master.startswith(("FILLER", "DECAP", "TAPCELL")):
             kind = "fill"
@@ -85,7 +94,8 @@ def main():
     view.zoom_box(db.DBox(x0, y0, x1, y1))
     height = int(args.pixels * (y1 - y0) / (x1 - x0))
     view.save_image(args.image, args.pixels, height)
-    print(f"{args.image}: {counts['eco']} cells named {args.prefix}*, {counts['released']} other cells, "
+    named = f"listed in {args.names}" if listed is not None else f"named {args.prefix}*"
+    print(f"{args.image}: {counts['eco']} cells {named}, {counts['released']} other cells, "
           f"{counts['fill']} fill and decap")
 
 

@@ -34,6 +34,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets that the fix's edits touch: 57 new nets (56 gates, one branch buffer), the 45 nets that the gates
+# read (42 register outputs, the cut read-data net, the two spare flops' QN) and at most two tie nets in each of
+# at most 12 groups; the router may rip up no neighbour
+[[goal]]
+figure = "nets_rerouted"
+max = 126
+
 # No margin given away against release 1.4 (runs/signoff.csv)
 [[goal]]
 figure = "setup_slack_ns"
@@ -48,3 +55,16 @@ min = 0.017924
 what = "constant_output"
 names = ["sci_data[85]", "sci_data[86]", "sci_data[87]", "sci_data[88]", "sci_data[89]", "sci_data[90]", "sci_data[91]", "sci_data[92]", "sci_data[93]", "sci_data[94]", "sci_data[95]"]
 reason = "bits 95:85 of an SCI record are always zero, so the queue of releases 1.2 to 1.5 stores bits 84:0 only and drives these from a constant"
+
+# Hand-off views of release 1.5 committed in views/eco2/, made by `make views`
+[[rebuilt]]
+committed = "views/eco2/pscch_top.lef"
+built = "build/views_eco2/pscch_top.lef"
+
+[[rebuilt]]
+committed = "views/eco2/pscch_top_*.lib"
+built = "build/views_eco2/pscch_top_*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/pscch_*.txt"
+built = "build/views_eco2/pscch_*.txt"
