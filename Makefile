@@ -805,6 +805,7 @@ eco2-checks: eco2 eco2-synth
 	python3 scripts/vt_mix.py $(ECO2_RESULTS)/6_final.def
 	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO2_RESULTS)/6_final.def
 	for corner in SS FF; do $(call CLOCK_PORTS,$(ECO2_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(ECO2_RESULTS)/6_final.spef); done
+	$(MAKE) --no-print-directory eco2-paths
 	$(MAKE) --no-print-directory xprop-rtl SIM_RTL="$(ECO2_RTL_FILES)" MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" VSCRIPTS=$(ECO2_DIR)/vscripts
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO2_RESULTS)/6_final.v VSCRIPTS=$(ECO2_DIR)/vscripts CELL_MODELS=$(CELL_MODELS)
 	rm -rf $(ECO2_EQ_DIR)
@@ -818,6 +819,14 @@ eco2-checks: eco2 eco2-synth
 	test "$$(head -n 1 views/spares/pscch_scan.txt | cut -d, -f1)" = "$$(head -n 1 $(ECO2_SCAN_DIR)/chains.txt | cut -d, -f1)"
 	diff <(tail -n +2 views/spares/pscch_scan.txt) <(tail -n +2 $(ECO2_SCAN_DIR)/chains.txt)
 	@echo "the fixed layout's scan flops and chains equal 1.4's in views/spares/pscch_scan.txt"
+
+# Timing into the three D pins that the fix drives, at SS and FF with sign-off's derates
+ECO2_D_NETS := eco2_drain_previous_next eco2_deadline_missed_next eco2_rdata_10_next
+.PHONY: eco2-paths
+
+eco2-paths:
+	mkdir -p $(ECO2_DIR)
+	$(call ECO_PATHS,$(ECO2_RESULTS)/6_final.odb,$(ECO2_RESULTS)/6_final.sdc,$(ECO2_RESULTS)/6_final.spef,$(ECO2_D_NETS),$(ECO2_DIR)/paths.log)
 
 # The committed list of used spares against the one that the fix's layout stage wrote
 eco2-used-list: eco2

@@ -6,7 +6,8 @@ through it. A second reading of the plan and the requirements added the cases R1
 sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 The rows G1 and G2 belong to release 1.2, the 1 GHz grade, the rows P1 to P4 to release 1.3, power
-recovered at 850 MHz, and the rows S1 to S4 to release 1.4, spare cells for metal-only fixes.
+recovered at 850 MHz, the rows S1 to S4 to release 1.4, spare cells for metal-only fixes, and the rows M1 to M5
+to release 1.5, the deadline-missed flag made in metal.
 Testbench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -314,3 +315,47 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The spare check's supply item (VDD and VSS on all 1,564 spares, from the database) on the placed and
        final layout; the flow's supply report of the revision's placed design (``checks`` in ``make
        spares-ci-flow``), which lists no unconnected pin; sign-off's ``grid`` check.
+   * - M1
+     - The set term was the ``DEADLINE`` load condition and the clear term the ``STATUS`` write strobe, both
+       combinational nets. Synthesis keeps register names only, so neither can be found by query in 1.4's
+       database, and rebuilding the load condition from registers reaches the queue's read pointer about
+       125 um east of the sequencer, about 75 gates in all.
+     - serious
+     - The cones read registers and ports only. A second spare flop holds ``state == DRAIN`` from the cycle
+       before, and the flag is set one cycle after ``DEADLINE`` loads, on the ``DEADLINE`` register's value.
+       The write strobe is rebuilt from the request synchronizer's registers.
+     - ``+test=deadline_missed``: ``DEADLINE`` at exactly 90,000 (no flag) and 90,001 (flag), the saturated
+       figure, and the set one cycle after ``DEADLINE`` updates, with writes one edge before, on and after it;
+       the fix's gate module reads 42 register outputs and one traced net (``eco/eco2/ports.txt``); sign-off's
+       ``equiv`` and ``rtl`` on the fixed layout (R27).
+   * - M2
+     - The edits came before ``global_route -start_incremental``, so the new nets would get no guides and
+       detailed routing would leave them open.
+     - serious
+     - The stage starts the incremental route first, then edits, destroys the touched nets' wires, ends the
+       incremental route and routes.
+     - The stage's order in ``eco/eco2/layout.tcl``; the router's report of 0 violations; sign-off's
+       ``routing`` and ``lvs`` checks on the fixed layout (R27); 119 nets rewired, all of them routed.
+   * - M3
+     - The base sources named ECO 1 and ``lowpower/`` but left out ``grade/1ghz/``, which 1.3 and 1.4 apply
+       between them. The copy would hold 1.1's shifting SCI queue against the layout's in-place queue, and
+       ``equiv`` and ``rtl`` would fail on the queue registers.
+     - serious
+     - make applies the patches of ``eco/eco1/``, ``grade/1ghz/``, ``lowpower/`` and ``eco/eco2/`` in that order
+       (``make eco2-src``).
+     - Sign-off's ``equiv`` and ``rtl`` on the fixed layout, and the project's equivalence proof of its netlist
+       with the patched RTL (``make eco2-checks``).
+   * - M4
+     - The mask list named V7 both as changeable and as frozen, and V0, which lies inside the cells.
+     - minor
+     - M1 to M7 and V1 to V6 may change. V7, M8, V8 and M9 are held by the ``[frozen]`` table's layers.
+     - Sign-off's ``frozen`` check on the fixed layout (R27); the layer table of the fix
+       (``runs/r26_eco2_layers.txt``): 119 nets changed on M2 to M7 and V1 to V6, none on M1 or V7 to V9.
+   * - M5
+     - ID does not change, so firmware cannot tell a 1.5 part from a 1.4 part, on which ``STATUS[10]`` reads 0
+       after a miss too.
+     - minor
+     - No register is added, since the chip's own revision identifies a metal fix. Firmware that relies on the
+       flag must know the release from the chip's revision, and otherwise keeps reading ``DEADLINE``.
+     - The integration notes (``doc/integration.rst``, Release 1.5) and the interface description
+       (``doc/interface.rst``, Release 1.5).

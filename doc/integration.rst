@@ -968,3 +968,64 @@ of a memory (their Liberty is typical only), the memories' power, which is their
 energies with the specification's macro figures added on top, and the drop, which follows from that power.
 Glitches are left out of the power, since sign-off's activity comes from a simulation without cell delays. The
 standard cells leak 30.19 uW at TT after recovery, 53.13 uW before.
+
+Release 1.5, the deadline-missed flag
+-------------------------------------
+
+Release 1.5 is release 1.4 with ``STATUS[10]``, deadline missed, made in the metal and via masks from 1.4's
+spare cells (``doc/plan.rst``, Release 1.5, and ``doc/interface.rst``, Release 1.5). The cells, their places, the
+die, the pins, the pin order and the grid are 1.4's, so the top keeps 1.4's placement, power hook-up and feed
+points, and takes its views from ``views/eco2/`` and ``build/views_eco2/``. The figures below come from the
+fixed layout of R26 and its recorded sign-off (``runs/r26_eco2.rst``).
+
+Views against 1.4
+~~~~~~~~~~~~~~~~~
+
+The LEF has 1.4's size, the same 288 pins with the same shapes and layers, and the same reserved M7 tracks.
+Only its obstructions on M2 to M7 differ, where the fix's 119 nets run. The pin order, scan and Vt reports equal
+1.4's byte for byte: the 16 chains keep their flops, lengths and order, since each used spare flop keeps its SI,
+SE and QN chain load, and the two used spare flops stay in chain 8 at positions 149 and 154. The spare list
+``views/eco2/pscch_spares.txt`` gains a column that names the fix's gate for each of the 59 used spares, and
+``-`` for the 1,505 that stay free. A later fix must take its spares from the free ones.
+
+.. list-table:: Timing models of 1.5 against 1.4, largest change of any arc of an interface (ps)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Arc
+     - SS
+     - FF
+   * - ``cfg_*``
+     - setup, hold, clock to output
+     - +1.06, +0.26, +0.57
+     - +0.44, +0.13, +0.23
+   * - ``s_axis_*``, ``sci_*``, ``rst_*``
+     - every arc
+     - within 0.2
+     - within 0.2
+   * - ``scan_out[5]``, ``scan_out[7]``
+     - clock to output
+     - +28.0 and +42.1
+     - up to +17.8
+   * - ``clk_*``, every input
+     - pin capacitance
+     - within 0.01 fF
+     - within 0.01 fF
+
+The figures come from ``python3 scripts/compare_models.py --by-interface views/spares/pscch_top_ss.lib
+views/eco2/pscch_top_ss.lib`` (and ``_ff``). Two scan outputs are slower, because the last flop of chain 5 and
+of chain 7 is a register that the fix reads, whose QN now also drives the fix's gates. These outputs carry chain
+data only in functional mode and are timed at the 10 ns shift clock, where they meet their 40% budget.
+
+The clock reaches the port registers as in 1.4: 264.3 ps at SS over a spread of 23.2 ps for ``clk_core`` and
+264.6 ps over 3.4 ps for ``clk_cfg``, 171.6 and 144.3 ps at FF (``make eco2-checks``).
+
+Telling 1.5 from 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The ID register reads ``0x50534343`` in every release, and the block has no revision register, because a metal
+fix is identified by the chip's own revision. On 1.0 to 1.4 bit 10 of ``STATUS`` is reserved and reads 0,
+also after a slot that misses its deadline. Firmware that relies on the flag must therefore know from the
+chip's revision that the part holds release 1.5. Firmware that cannot tell keeps reading ``DEADLINE`` after
+each slot, which gives the same information on every release.

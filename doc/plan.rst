@@ -1343,3 +1343,232 @@ launching registers by 31.8 to 55.5 ps at SS (1.3: -10.8 to +16.3 ps), close to 
 inserted 5,093 buffers against 1.3's 6,511. That is why the block has fewer functional cells than 1.3 (69,231
 against 70,737) and stays under the plan's 72,000. Hold at the memory inputs is +25.5 ps at FF at worst
 (1.3: +27.6 ps).
+
+Release 1.5: the deadline-missed flag, a metal-only fix
+-------------------------------------------------------
+
+Release 1.5 is release 1.4 with one more status bit, ``STATUS[10]``, deadline missed (``doc/interface.rst``,
+Release 1.5). Firmware reads ``STATUS`` once a slot but reads ``DEADLINE`` only now and then, and a slot whose
+last SCI leaves more than 90,000 core cycles after its last PSCCH beat overruns the PSSCH buffer. The flag is
+sticky, so a late slot is seen at the next ``STATUS`` read. The fix is made on 1.4's final layout in the metal
+and via masks alone, from 1.4's spare cells. No cell is added, removed, moved or resized, and the base layers,
+pins, pin order, outline and grid are 1.4's. Releases 1.0 to 1.4 stay as released.
+
+The figures below name their run. R26 is the fix's layout stage, tried twice, R27 its recorded sign-off and
+R28 the release run (``runs/r26_eco2.rst``).
+
+The change in RTL
+~~~~~~~~~~~~~~~~~
+
+``eco/eco2/`` patches a copy of 1.4's sources, which are the released sources with the patches of ECO 1,
+``grade/1ghz/`` and ``lowpower/`` applied in that order (``make eco2-src``, ``build/eco2/src/``). The order
+matters, because 1.3 and 1.4 carry the 1 GHz grade's in-place SCI queue, and a copy without it would not match
+the layout's queue registers (Design review, M3).
+
+Synthesis keeps register names and nothing else, so every net that the fix reads in the layout must be a
+register output or a port (Design review, M1). The set term is therefore built from registers. The sequencer
+gets a register ``drain_previous`` that holds ``state == DRAIN`` from the cycle before. The state machine leaves
+DRAIN only on the slot's last record, on the same edge on which ``DEADLINE`` takes the slot's figure, so in the
+cycle after it ``drain_previous`` is high, ``state`` is IDLE and ``DEADLINE`` already holds the figure. The
+register file sets ``deadline_missed`` in that cycle when the figure is above 90,000 and clears it on a
+``STATUS`` write with bit 10 high, the set winning, as for bits 8 and 9. Both registers have the core's
+synchronous reset and run on the ungated ``clk_core``, where the spare flops' clock pins are. A zero-mask arm
+goes from START to IDLE and never passes DRAIN, and a core reset puts ``state`` in IDLE and clears both
+registers, so neither sets the flag.
+
+The gate netlist
+~~~~~~~~~~~~~~~~
+
+The fix's logic is written as a module of its own, ``eco/eco2/pscch_eco2_deadline_missed.sv``, whose inputs are
+the QN outputs of 1.4's registers and of the two spare flops, and the one existing combinational net that is
+cut, the next state of read data bit 10. Its outputs are the two flops' D and the new next state of read data
+bit 10. Because ``STATUS`` reads 0 in bit 10 in 1.4, the new read data bit is 1.4's ORed with the flag, gated by
+a register-port read of ``STATUS`` outside reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Cone
+     - Gates
+     - Reads
+   * - ``DEADLINE`` above 90,000
+     - 21
+     - ``u_sequencer.deadline_cycles[19:0]``
+   * - ``state`` decode, ``drain_previous`` next state and the slot close
+     - 7
+     - ``u_sequencer.state[2:0]``, ``drain_previous``, the synchronized core reset
+   * - Register-port write strobe and ``STATUS`` decode
+     - 17
+     - ``u_cfg_cdc.u_request_sync.second_stage``, ``u_cfg_cdc.request_core_previous``,
+       ``u_cfg_cdc.reg_word_addr[13:0]``
+   * - The flag's set, clear and reset terms, and read data bit 10
+     - 11
+     - the above, ``u_cfg_cdc.reg_write``, ``u_cfg_cdc.reg_wdata[10]``, the flag, the cut net
+
+The module is synthesized alone at SS with only spare masters allowed (``tools/synth_spares.tcl``,
+``make eco2``). We leave out AND2x2 and OR2x2 as well, though they are spare masters. A group holds one of each
+but three NAND2x1 and three NOR2x1, and a synthesis for area that may use them takes AND2 and OR2 for 39 of its
+49 gates, which would spread the fix over 27 groups. Without them the module has 56 gates: 25 NAND2x1, 22
+NOR2x1, 8 INVx2 and one AOI22x1, against the plan's estimate of about 52. Synthesis gives the deepest cone, from
+``deadline_cycles`` to the flag's D, 569 ps to spare at 1,176 ps from an estimate of the layout.
+
+Binding
+~~~~~~~
+
+The layout stage (``eco/eco2/layout.tcl``) finds every spare and its state by query: a spare is free while every
+input, or a flop's D, sits on a tie net of the groups. It finds the registers by name and traces the cut net
+from the D pin of ``u_regs.reg_rdata[10]``, with guards that stop the fix unless that pin's net has one driver,
+a plain gate that is no flop, tie or spare, and no other load. A source more than 30 um from the median of the
+fix's sources gets a spare BUFx4 beside it, so that the long branch loads neither the register nor its paths.
+Only the synchronized core reset, 83 um away at (126.4, 57.5) um, is so far, and its branch is
+``spare_g32_buf_1``.
+
+Each gate and spare flop is first placed at the mean of what it connects to, with the sources held still. The
+flops are bound first, then each gate in order from its inputs, to the nearest free spare of its master, an
+inverter of either flavour standing for INVx2. A gate bound early takes its spare before its neighbours have
+places, so passes follow in which every gate and flop in turn gives back its spare and takes the nearest free
+one from the mean of its connections as bound. Two passes moved 14 and 2 spares and the third none (R26). The
+fix uses 59 spares in 10 groups: 56 gates, the two flops (``spare_g18_sdff_1`` for ``drain_previous`` and
+``spare_g18_sdff_2`` for ``deadline_missed``) and the branch buffer.
+
+.. list-table:: Spares used, by group (R26)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Group
+     - Spares
+     - Near
+   * - g03, g04
+     - 3, 7
+     - the register-port address registers
+   * - g05
+     - 7
+     - the request synchronizer and the read-data registers, for the ``STATUS`` decode
+   * - g11, g12, g13
+     - 6, 6, 9
+     - ``DEADLINE`` and the read-data registers
+   * - g17, g18
+     - 9, 8
+     - ``state`` and the two new registers
+   * - g25
+     - 3
+     - between ``state`` and the new flops, for ``drain_previous``'s next state
+   * - g32
+     - 1
+     - the core reset synchronizer (the branch buffer)
+
+The binding table of every gate, its spare, place and distance to its farthest load is written by the stage
+and kept in ``runs/r26_eco2_binding.txt``:
+
+.. include:: ../runs/r26_eco2_binding.txt
+   :literal:
+
+The farthest load of any gate lies 35.4 um from it, and the median gate's 1.8 um, since most gates feed a
+neighbour in their own group. Every new path has hundreds
+of picoseconds to spare (Results), so no spare buffer or inverter pair was needed for timing.
+
+Layout edits
+~~~~~~~~~~~~
+
+The stage runs on 1.4's final database, which make rebuilds, as flow variant ``eco2`` of 1.4's flow
+(``make eco2``, ``build/spares/flow/results/asap7/pscch/eco2/``). In this order (Design review, M2):
+
+#. ``global_route -start_incremental``, so that the incremental route sees every rewired net;
+#. dont_touch cleared on each used spare;
+#. each used input freed from its tie net;
+#. the cones connected. A used spare flop keeps its clock, SI, SE and its QN's chain load, with any hold buffer
+   after QN, and gets a D and functional loads on QN;
+#. ``odb::dbWire_destroy`` on each net whose pins changed;
+#. ``global_route -end_incremental``;
+#. ``detailed_route``.
+
+The stage then compares every cell's master, place and orientation with 1.4's and stops on any difference,
+writes ``6_1_fill.odb`` with its SDC, and the flow's report and GDS steps follow. No fill removal, detailed
+placement, repair, resizing or diode step runs, since none of them can be undone in metal. A setup or hold
+miss on a new path would be mended with spare buffers or inverter pairs alone. The kit has no antenna rules in
+sign-off.
+
+Masks
+~~~~~
+
+M1 to M7 and V1 to V6 may change, and V7, M8, V8 and M9, which carry only the grid, stay as in 1.4 (Design
+review, M4). Signal routing ends at M7, and sign-off's ``frozen`` check holds V7 to M9 to 1.4's. The fix changed
+the wiring of 119 nets, all of them nets whose pins it changed, on M2 to M7 and V1 to V6
+(``runs/r26_eco2_layers.txt``). M1 carries no signal wire, and its cells' pins are 1.4's, so the masks that
+change are V1 to V6 and M2 to M7.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Budget
+     - Plan
+     - Derived
+   * - Cells added, removed, moved, resized
+     - none
+     - 0 each, a metal-only fix
+   * - Nets rerouted
+     - the nets that the fix touches
+     - at most 126: 57 new nets (56 gates and the branch buffer), the 45 nets that the gates read (42 register
+       outputs, the cut net and the two flops' QN) and at most two tie nets in each of at most 12 groups, and no
+       neighbour ripped up
+   * - Worst setup and hold slack
+     - no margin given away
+     - at least 1.4's, +34.2 ps and +17.92 ps (R24), or the record names the path that lost
+   * - Timing, IR, Vt, deadline, power, outline, pins
+     - 1.4's limits
+     - as for 1.4
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Fixed layout (R27; 1.4 from R24)
+   * - Cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0 (sign-off's ``frozen`` check, base layers unchanged)
+   * - Nets rerouted
+     - at most 126
+     - 119, all of them nets whose pins the fix changed
+   * - V7, M8, V8, M9, pins, pin order, outline
+     - as in 1.4
+     - unchanged
+   * - Setup slack, both modes, SS
+     - at least +34.2 ps
+     - +34.2 ps in ``func`` on 1.4's worst path; the fix's paths +80.4 ps
+   * - Hold slack, both modes, FF
+     - at least +17.92 ps
+     - +18.04 ps; the fix's paths +53.3 ps
+   * - Power on the workload at TT
+     - at most 36.0 mW
+     - 30.44 mW (1.4: 30.44 mW)
+   * - Static drop, VDD and VSS
+     - at most 2.5% each
+     - 0.80% and 0.54%, as 1.4
+   * - Vt mix
+     - SLVT at most 28%, RVT at least 35%
+     - SLVT 1.6%, LVT 4.1%, RVT 94.4%, as 1.4
+   * - Deadline on the workload
+     - at most 90,000 cycles
+     - 57,408 cycles, and the flag stays clear
+   * - Spares used
+     - about 52 gates and two flops
+     - 56 gates, 2 flops and 1 branch buffer in 10 groups, 1,505 spares left free
+
+Sign-off's ``equiv`` and ``rtl`` pass with the used spare flops matched to ``drain_previous`` and
+``deadline_missed``, and the project's equivalence proof of the fixed netlist with the patched RTL gives
+EQUIVALENT once the proof's netlist names the two flops as those registers (``eco/eco2/registers.txt``). The
+fix's own paths are timed by ``make eco2-paths`` through the three D pins it drives: the worst setup, +80.4 ps at
+SS, runs through 1.4's read multiplexer to read data bit 10, and the worst hold, +53.3 ps at FF, from
+``state`` into ``drain_previous``. With the fix the groups are no longer whole near the sequencer, and the
+worst functional cell lies 45.5 um from a whole free group, at (86.0, 2.3) um. A second fix there would take
+part-used groups or reach further.

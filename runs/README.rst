@@ -280,6 +280,29 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,136, 10,143, 10,162, 10,227, 10,324
      - 68,866, 68,933, 69,462, 70,737, 70,795
 
+   * - R26
+     - c9e7841 (1.5, the fix's layout stage, two tries)
+     - ``make eco2`` on 1.4's final layout; try 1 bound once (farthest load 53.2 um), try 2 with rebinding passes
+       (35.4 um) kept; ``frozen``, ``slack`` and ``routing`` of try 1 pass
+     - +34.2 (sign-off, try 1)
+     - 0
+     - +18.04 (sign-off, try 1)
+     - 0
+     - 0
+     - 10,324, 59 spares used
+     - 70,795
+   * - R27
+     - c9e7841 layout, views and configuration of 0893fb5
+     - full sign-off of ``pscch_eco2``, recorded: PASS, 30 checks; 0 cells added, removed, moved or resized, 119
+       nets rerouted
+     - +34.2 (sign-off)
+     - 0
+     - +18.04 (sign-off)
+     - 0
+     - 0
+     - 10,324
+     - 70,795
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
@@ -287,5 +310,6 @@ the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r0
 (R13, ECO 1), ``r14_1ghz_baseline.rst`` (R14, the 1.0 layout at 1 GHz), ``r15_1ghz_first_layout.rst`` (R15, the
 grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run) and ``r18_lowpower.rst`` (R18 to
 R22, release 1.3: the power breakdown, the memory gates, the memory clock step, closure and the release run) and
-``r23_spares.rst`` (R23 to R25, release 1.4: the spare step, the final layout and the release run).
+``r23_spares.rst`` (R23 to R25, release 1.4: the spare step, the final layout and the release run) and
+``r26_eco2.rst`` (R26 to R28, release 1.5: the fix's layout stage, its recorded sign-off and the release run).
 Rows R14 to R16 are timed at 1,000 ps.

@@ -41,6 +41,20 @@ pscch_eco1,setup_slack_ns,0.031261
 pscch_eco1,synth_cells,59693
 pscch_eco1,timed_endpoints,62081
 pscch_eco1,wire_length_um,417890
+pscch_eco2,bench_deadline_cycles,57408
+pscch_eco2,cell_area_um2,10324.3
+pscch_eco2,core_area_um2,34422.8
+pscch_eco2,die_area_um2,36078.2
+pscch_eco2,excepted_endpoints,832
+pscch_eco2,exceptions,9
+pscch_eco2,hold_slack_ns,0.018039
+pscch_eco2,max_delays_ns,1.176
+pscch_eco2,period_ns,1.176
+pscch_eco2,power_mw,30.4435
+pscch_eco2,setup_slack_ns,0.034156
+pscch_eco2,synth_cells,59165
+pscch_eco2,timed_endpoints,62387
+pscch_eco2,wire_length_um,418564
 pscch_lowpower,bench_deadline_cycles,57408
 pscch_lowpower,cell_area_um2,10227.3
 pscch_lowpower,core_area_um2,34422.8

@@ -6,7 +6,8 @@ channel from its own DMRS, combines the antennas, demaps and descrambles the QPS
 code with a CRC-aided list decoder (L = 4) and sends one 96-bit SCI format 1-A record per candidate to the
 PSSCH scheduler. It is one flat ASAP7 block with ten SRAM macros, clocked at 850 MHz, and from release 1.2 also
 at 1 GHz as a second speed grade in the same outline. Release 1.3 is the 850 MHz block with its power
-recovered, and release 1.4 is 1.3 with spare cells for metal-only fixes.
+recovered, release 1.4 is 1.3 with spare cells for metal-only fixes, and release 1.5 is 1.4 with a
+deadline-missed flag made from those spares in metal alone.
 
 Release 1.1 adds the end-of-slot flag in bit 84 of the SCI record, so that the scheduler can tell from the
 record alone which one closes a slot. It was made as an ECO on the signed 1.0 layout: 67 cells beside the
@@ -35,22 +36,35 @@ with a finer set over the control units, so that every functional cell lies with
 are 1.3's, and only the layout changes (`flow/spares/`). The spare list for a fix is
 [views/spares/pscch_spares.txt](views/spares/pscch_spares.txt).
 
+Release 1.5 adds `STATUS[10]`, deadline missed, a sticky bit that tells the firmware at its once-a-slot
+`STATUS` read that a slot's last SCI left more than 90,000 core cycles after its last PSCCH beat. It is made on
+1.4's final layout in the metal and via masks alone: 56 gates, two flops and a buffer of 1.4's spares in 10
+groups, wired on M2 to M7 and V1 to V6, with no cell added, removed, moved or resized and 1.4's base layers,
+pins, outline and grid. The RTL change is a patch in `eco/eco2/`, and the layout stage binds each gate of the
+fix's netlist to the nearest free spare of its master by query. The used spares are listed in
+[eco/eco2/used_spares.txt](eco/eco2/used_spares.txt) and in the hand-off spare list
+[views/eco2/pscch_spares.txt](views/eco2/pscch_spares.txt).
+
+![Spares used by release 1.5 (R26), between x = 50 and 135 um and y = 0 and 60 um, drawn 0.5 um larger than they are](doc/eco2_spares_1.5.png)
+
 ![Spare groups of release 1.4 on its final layout (R24), drawn 1.5 um larger than they are](doc/spares_1.4.png)
 
 ![Routed layout of release 1.3, power recovered at 850 MHz (R21)](doc/layout_1.3.png)
 
-Pictures of the 1.1, 1.2 and 1.4 layouts and of the ECO's cells are [doc/layout_1.1.png](doc/layout_1.1.png),
-[doc/layout_1.2.png](doc/layout_1.2.png), [doc/layout_1.4.png](doc/layout_1.4.png) and
-[doc/eco1_cells.png](doc/eco1_cells.png).
+Pictures of the 1.1, 1.2, 1.4 and 1.5 layouts and of the ECO's cells are [doc/layout_1.1.png](doc/layout_1.1.png),
+[doc/layout_1.2.png](doc/layout_1.2.png), [doc/layout_1.4.png](doc/layout_1.4.png),
+[doc/layout_1.5.png](doc/layout_1.5.png) and [doc/eco1_cells.png](doc/eco1_cells.png).
 
-The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 to 1.4 at its end), the ports and
+The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 to 1.5 at its end), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.4 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
+[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.5 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
 are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 to 1.4 are signed off.** The release commit is 8472827: on a clean checkout of it,
+**Releases 1.0 to 1.4 are signed off, and release 1.5 has passed its recorded sign-off (R27); the release run of
+all six layouts (R28) is recorded in [runs/r26_eco2.rst](runs/r26_eco2.rst).** The release commit of 1.0 to 1.4
+is 8472827: on a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt the five layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
 `pscch_1ghz`, `pscch_lowpower` and `pscch_spares`, with the lock compared and every recorded figure equal to
 `runs/signoff.csv`, and with the project's own checks passing on all five layouts (R25 release run, 121 minutes,
@@ -75,24 +89,31 @@ on the build of cccd4b0 ([runs/r23_spares.rst](runs/r23_spares.rst),
 [signoff/r24_report_excerpt.txt](signoff/r24_report_excerpt.txt)), SIGNOFF PASS with 30 checks, and R25 repeated
 them.
 
-| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) |
-|---|---|---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) |
-| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
-| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them |
-| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes |
-| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid |
-| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted |
-| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) |
-| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
-| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 |
-| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW |
-| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
-| Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group |
-| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | | |
+Release 1.5 has 1.4's limits (`signoff/pscch_eco2.limits.toml`) and the fix's own goals: no cell added, removed,
+moved or resized, at most 126 nets rerouted, V7 to M9 unchanged, and setup and hold slack at least 1.4's. Its
+figures come from the record run of R27 on the layout built by c9e7841 with the views and configuration of
+0893fb5 ([runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r27_report_excerpt.txt](signoff/r27_report_excerpt.txt)),
+SIGNOFF PASS with 30 checks. The release run of all six configurations is R28, below.
+
+| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5 (R27) |
+|---|---|---|---|---|---|---|---|
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) |
+| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
+| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles, flag clear |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) |
+| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes | 1.4's chains, order and report; shift simulation passes |
+| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% |
+| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 |
+| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) | 1.4's cells |
+| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
+| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 | 1.4's 70,795, of them 59 spares now used |
+| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW | 30.4 mW |
+| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
+| Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group | 59 used in 10 groups, 1,505 free |
+| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | | | |
+| Metal-only fix (`doc/plan.rst`, Release 1.5) | no cell added, removed, moved or resized; nets rerouted <= 126; V7 to M9 as 1.4 | | | | | | 0, 0, 0, 0; 119 rerouted; V7 to M9 unchanged |
 
 Power and IR include the specification's macro powers on top of the macros' abstract-view power, so they are
 conservative estimates, and every figure that touches the SRAM macros rests on their typical-only abstract
@@ -113,13 +134,18 @@ and budgets, review rows P1 to P4, the RTL patch (memory and read-data clock gat
 memory clock step, views, integration notes and the recorded sign-off of `pscch_lowpower` with the power goal
 met. For 1.4: the specification of the spare groups, their spread and budgets, review rows S1 to S4, the spare
 step in the global placement hook, the spare check with its faults, the floorplan and scan checks counting the
-spares apart, views with the spare list, integration notes and the recorded sign-off of `pscch_spares`.
+spares apart, views with the spare list, integration notes and the recorded sign-off of `pscch_spares`. For
+1.5: the flag's specification in the interface, plan and integration notes, review rows M1 to M5, the RTL patch
+in `eco/eco2/`, the model's flag and its tests, the testbench run `deadline_missed`, the gate module on the spare
+masters, the metal-only layout stage with its binding by query, the spare check with the used list and its two
+faults, views with the used spares named, and the recorded sign-off of `pscch_eco2` with its frozen goals met.
 
-The project's own checks passed on all five layouts: the floorplan and scan-chain check (on the placed 1.0
+The project's own checks passed on all six layouts: the floorplan and scan-chain check (on the placed 1.0
 design, on the final 1.1 DEF and on the placed and final 1.2, 1.3 and 1.4 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
 scan shift simulation through all 16 chains, the port-register clock report, the Vt mix, the abstract and
 timing-model checks, the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
-`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`), for 1.4 the spare check on the placed and final layout,
+`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`, `make eco2-checks`), for 1.4 the spare check on the placed and final layout,
+for 1.5 the spare check with the fix's list of used spares, that list's two faults and the timing of the fix's paths,
 for 1.3 the clock at every memory
 pin and the timing at the memory inputs and the new gate enables against 1.0's (`make memory-clocks`), and for 1.2 the timing of every path from `sci_ready` with no queue
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
@@ -151,7 +177,15 @@ the cell area. Its worst functional cell lies 22.98 um from a group, on the west
 the extractor, at least three groups lie within 25 um of 62% of its cells and at least two of 91%
 (`doc/plan.rst`, Release 1.4). Hold repair inserted 5,093 buffers against 1.3's 6,511, so 1.4 has 70,795
 placed cells where the plan expected about 72,000. Its scan chains differ from 1.3's (747 and 748 flops, 136
-spare), and its timing models move by up to 90 ps at SS against 1.3's (`doc/integration.rst`, Release 1.4).
+spare), and its timing models move by up to 90 ps at SS against 1.3's (`doc/integration.rst`, Release 1.4). In 1.5
+the fix's gate module has 56 gates against the plan's about 52, because AND2 and OR2 were left out of its
+synthesis, and its farthest load lies 35.4 um from its gate. After the fix the groups near the sequencer are no
+longer whole, and the worst functional cell lies 45.5 um from a whole free group. The equivalence proof of the
+fixed netlist needs the two used spare flops named as the registers they implement; with the layout's names it
+ran out of budget. Two scan outputs' clock-to-output grow by up to 42.1 ps at SS, because the fix reads the last
+flop of their chains. The spare check does not hold a used gate's output to a load. `STATUS[10]` reads 0 on 1.0
+to 1.4 after a miss too, so firmware must know the release from the chip's revision (`doc/integration.rst`,
+Release 1.5).
 
 ## Building and testing
 
@@ -184,7 +218,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools. Their v
 which step, are in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file; ROMs generated by `model/gen_roms.py` |
 | `sim/` | Simulation models of the SRAM macros and the clock-gate cell |
 | `lowpower/` | Release 1.3's RTL and design patches, applied after ECO 1's and the grade's, and its ICGx4 model; release 1.4 uses them unchanged |
