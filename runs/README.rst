@@ -303,6 +303,18 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,324
      - 70,795
 
+   * - R28
+     - 5f79a3c, clean checkout
+     - release run, not complete: layouts, project checks of all six and views pass; ``--release`` PASS for
+       ``pscch`` (30), ``pscch_eco1`` (31), ``pscch_eco2`` (31), ``pscch_spares`` (31), ``pscch_lowpower`` (31); ``pscch_1ghz`` not run
+     - +31.3 (1.0, 1.1), +32.7 (1.3), +34.2 (1.4, 1.5)
+     - 0
+     - +18.53, +18.55, +18.44, +17.92, +18.04
+     - 0
+     - 0
+     - 10,136, 10,143, 10,227, 10,324, 10,324
+     - 68,866, 68,933, 70,737, 70,795, 70,795
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),

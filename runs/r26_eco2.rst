@@ -216,7 +216,32 @@ edges, by which time ``state`` is IDLE and the register is 0 again, while the fl
 R28: release run
 ----------------
 
-The release run is made on a clean checkout of the commit that holds this record, with an empty ``build/``:
-``make signoff SIGNOFF_FLAGS=--release`` builds the six layouts, runs the project's checks of all six and the
-views, and signs off each configuration with ``--release``, two at a time. Its result is added here once it
-ends.
+A clean checkout of 5f79a3c with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--release``. In 99
+minutes it built the six layouts (the 1.4 and 1.5 final DEFs byte for byte those of the working build, SHA-256
+``021594b0`` and ``d465ad10``), ran the project's checks of all six, which passed (``make eco2-checks`` among
+them: the used list equal to the committed one, the spare check and its two faults, the fix's paths at +80.4 ps
+and +53.3 ps, the four-state reset check, the equivalence proof EQUIVALENT and the scan shift with 1.4's chain
+report), built and checked the views, and started the sign-offs two at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS pscch: 30 passed; not applicable: frozen, levels, faults, antenna
+   SIGNOFF PASS pscch_eco1: 31 passed; not applicable: levels, faults, antenna
+   SIGNOFF PASS pscch_eco2: 31 passed; not applicable: levels, faults, antenna
+   SIGNOFF PASS pscch_spares: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pscch_lowpower: 31 passed; not applicable: antenna, levels, faults
+
+Each of the first two took 69 and 76 minutes beside the other, so six at two a time would have run past the
+session. We stopped make's sign-off step after it had started ``pscch`` and ``pscch_eco1``, and ran the rest
+with the same command line by hand on the same checkout and build, ``pscch_eco2`` first and beside them
+(``signoff run -j 4 signoff/pscch_eco2.toml --release --out build/signoff/pscch_eco2_release``), then
+``pscch_spares`` and ``pscch_lowpower``. ``pscch_eco2`` compared the lock and its record (16 of 16 figures
+within 2% of ``runs/signoff.csv``) and met its frozen goals again (``signoff/r28_report_excerpt.txt``).
+
+``pscch_spares`` and ``pscch_lowpower`` passed too, with their records compared, about 74 minutes after they
+started beside ``pscch_eco2``.
+
+So R28 is not a complete release run, because ``pscch_1ghz`` was not signed off in it. Its sources and settings
+are unchanged since R25, where it passed, but the release bar of 1.5 asks for all six in one clean checkout, so
+1.5 is not yet released. A release run of six needs about four hours at two sign-offs at a time. Three at a time
+fit in memory here (29 GB in use), and took about 80 minutes each.

@@ -62,9 +62,12 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 to 1.4 are signed off, and release 1.5 has passed its recorded sign-off (R27); the release run of
-all six layouts (R28) is recorded in [runs/r26_eco2.rst](runs/r26_eco2.rst).** The release commit of 1.0 to 1.4
-is 8472827: on a clean checkout of it,
+**Releases 1.0 to 1.4 are signed off. Release 1.5 is not yet released:** it passed its recorded sign-off (R27)
+and, on a clean checkout of 5f79a3c, SIGNOFF PASS under `--release` for `pscch_eco2` (31 checks, lock and record
+compared), `pscch`, `pscch_eco1`, `pscch_spares` and `pscch_lowpower`, with the project's checks passing on all six layouts, but that run (R28,
+[runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)) did not
+sign off `pscch_1ghz` before the session's end, so the release run of all six is still to be made. The release
+commit of 1.0 to 1.4 is 8472827: on a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt the five layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
 `pscch_1ghz`, `pscch_lowpower` and `pscch_spares`, with the lock compared and every recorded figure equal to
 `runs/signoff.csv`, and with the project's own checks passing on all five layouts (R25 release run, 121 minutes,
@@ -93,7 +96,7 @@ Release 1.5 has 1.4's limits (`signoff/pscch_eco2.limits.toml`) and the fix's ow
 moved or resized, at most 126 nets rerouted, V7 to M9 unchanged, and setup and hold slack at least 1.4's. Its
 figures come from the record run of R27 on the layout built by c9e7841 with the views and configuration of
 0893fb5 ([runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r27_report_excerpt.txt](signoff/r27_report_excerpt.txt)),
-SIGNOFF PASS with 30 checks. The release run of all six configurations is R28, below.
+SIGNOFF PASS with 30 checks.
 
 | Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5 (R27) |
 |---|---|---|---|---|---|---|---|
