@@ -154,7 +154,8 @@ pin and the timing at the memory inputs and the new gate enables against 1.0's (
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
 `sci_ready`: `make sci-ready-fault`).
 
-Open: none of the specification's targets. What the sign-off leaves out, and says so in its report: its DRC
+Open: none of the specification's targets. Release 1.5's release run of all six configurations on one clean
+checkout (R28 signed off five of them, all but `pscch_1ghz`). What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
 pins with no device extracted, SS and FF are extracted with one set of RC rules, and the SRAMs' timing and
 power come from typical, abstract views.
