@@ -56,6 +56,16 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares/*) flow/1ghz/floorplan.tcl)
 SYNTH_SCRIPT := tools/synth.tcl
 endif
+# Release 1.6 is release 1.5's function with the faults of the register port, the sample stream and STATUS
+# mended: its own copy of the sources and its own synthesis, laid out with release 1.4's settings and spare step.
+ifeq ($(GRADE),fixes)
+SYNTH_SDC := constraints/pscch_func.sdc
+FLOW_SDC := constraints/pscch_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares/*) flow/1ghz/floorplan.tcl)
+LAYOUT_CONFIG := flow/spares/config.mk
+SYNTH_SCRIPT := tools/synth.tcl
+endif
 SHIFT_SDC := constraints/pscch_shift.sdc
 RESULTS := $(FLOW_DIR)/results/asap7/pscch/base
 LOGS := $(FLOW_DIR)/logs/asap7/pscch/base
@@ -75,7 +85,7 @@ BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 BENCH_TIMESCALE := $(call design,d["bench"].get("timescale") or "1ns/1ps")
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
-MODEL_FILES := $(wildcard sim/*.sv) $(if $(filter lowpower spares,$(GRADE)),$(wildcard lowpower/sim/*.sv))
+MODEL_FILES := $(wildcard sim/*.sv) $(if $(filter lowpower spares fixes,$(GRADE)),$(wildcard lowpower/sim/*.sv))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_STAGE ?= 3_3_place_gp
@@ -277,7 +287,7 @@ views:
 	$(MAKE) --no-print-directory grade-views-layout
 	$(MAKE) --no-print-directory lowpower-views-layout
 	$(MAKE) --no-print-directory spares-views-layout
-	$(MAKE) --no-print-directory eco2-views-layout
+	$(MAKE) --no-print-directory fixes-views-layout
 
 views-layout: $(VIEW_SOURCE)/6_final.gds
 	rm -rf $(VIEWS)
@@ -292,8 +302,8 @@ views-layout: $(VIEW_SOURCE)/6_final.gds
 	  echo "# taps, fill and decap are left out"; \
 	  python3 scripts/vt_mix.py $(VIEW_SOURCE)/6_final.def; } > $(VIEWS)/pscch_vt_mix.txt
 	python3 scripts/scan_chains.py $(VIEWS)/pscch_top.v --lef-dir $(KIT_LEF) --hex $(VIEW_WORK)/pscch_scan.hex --report $(VIEWS)/pscch_scan.txt
-	$(if $(filter spares,$(GRADE)),$(call SPARE_DATABASE,$(VIEW_SOURCE)/6_final.odb,$(VIEW_WORK)/spares.txt,$(VIEW_WORK)/spares.log))
-	$(if $(filter spares,$(GRADE)),$(call CHECK_SPARES,$(VIEW_SOURCE)/6_final.def,$(VIEW_WORK)/spares.txt) $(if $(SPARE_USED),--used $(SPARE_USED)) --list $(VIEWS)/pscch_spares.txt > $(VIEW_WORK)/spare_check.log)
+	$(if $(filter spares fixes,$(GRADE)),$(call SPARE_DATABASE,$(VIEW_SOURCE)/6_final.odb,$(VIEW_WORK)/spares.txt,$(VIEW_WORK)/spares.log))
+	$(if $(filter spares fixes,$(GRADE)),$(call CHECK_SPARES,$(VIEW_SOURCE)/6_final.def,$(VIEW_WORK)/spares.txt) $(if $(SPARE_USED),--used $(SPARE_USED)) --list $(VIEWS)/pscch_spares.txt > $(VIEW_WORK)/spare_check.log)
 	ls -l $(VIEWS)
 
 # Own checks of the views: the abstract against the final DEF, and each timing model against the
@@ -308,7 +318,7 @@ views-check:
 	$(MAKE) --no-print-directory grade-views-check-layout
 	$(MAKE) --no-print-directory lowpower-views-check-layout
 	$(MAKE) --no-print-directory spares-views-check-layout
-	$(MAKE) --no-print-directory eco2-views-check-layout
+	$(MAKE) --no-print-directory fixes-views-check-layout
 
 views-check-layout:
 	mkdir -p $(VIEW_WORK)
@@ -721,16 +731,15 @@ spares-ci-flow:
 	$(MAKE) --no-print-directory spares-faults
 	$(MAKE) --no-print-directory used-spare-faults USED_FAULT_LAYOUT=$(SPARES_BASE)/3_place
 
-# Release 1.5, the deadline-missed flag made in metal on release 1.4's layout: 1.4's sources (the released ones with
-# eco/eco1/, grade/1ghz/ and lowpower/, in that order) with eco/eco2/ applied, in a copy of their own
+# Release 1.5's sources: 1.4's (the released ones with eco/eco1/, grade/1ghz/ and lowpower/, in that order) with
+# eco/eco2/ applied, in a copy of their own. Release 1.6 builds on them. The metal-only layout stage of 1.5 on
+# 1.4's layout (eco/eco2/layout.tcl, its gate module and checks) is not part of the build; the README names the
+# commit at which it runs.
 ECO2 := eco2
 ECO2_DIR := $(BUILD)/$(ECO2)
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
 ECO2_PATCHES := eco/$(ECO2)/series $(wildcard eco/$(ECO2)/*.patch)
-ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
-.PHONY: eco2-src eco2-synth sources-eco2
+.PHONY: eco2-src
 
 eco2-src: $(ECO2_SRC)/design.json
 
@@ -740,111 +749,48 @@ $(KEYS)/eco2_src.key: FORCE
 $(ECO2_SRC)/design.json: $(KEYS)/eco2_src.key
 	python3 scripts/eco_copy.py eco/$(ECO1) grade/1ghz lowpower eco/$(ECO2) $(ECO2_SRC)
 
-# The patched RTL, synthesized as 1.3's and 1.4's sources were, for sign-off's equivalence with the fixed layout
-eco2-synth: $(ECO2_SYNTH_NETLIST)
+# Release 1.6, the faults of the register port, the sample stream and STATUS mended: release 1.5's sources (the
+# released ones with eco/eco1/, grade/1ghz/, lowpower/ and eco/eco2/, in that order) with fixes/ applied, in a
+# copy of their own. Every stage is a stage of this Makefile run with GRADE=fixes (fixes-synth, fixes-place,
+# fixes-leakage and so on), in build/fixes.
+FIXES_SRC := $(BUILD)/fixes/src
+FIXES_PATCHES := fixes/series $(wildcard fixes/*.patch)
+FIXES_MAKE = $(MAKE) --no-print-directory GRADE=fixes
+FIXES_RESULTS := $(BUILD)/fixes/flow/results/asap7/pscch/leakage
+FIXES_BASE := $(BUILD)/fixes/flow/results/asap7/pscch/base
+.PHONY: fixes-src fixes-checks sources-fixes
 
-$(KEYS)/eco2_synth.key: $(ECO2_SRC)/design.json FORCE
-	$(call content_key,$(ECO2_SRC)/design.json $(ECO2_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTHESIZE))
+fixes-src: $(FIXES_SRC)/design.json
 
-$(ECO2_SYNTH_NETLIST): SYNTH_DIR := $(ECO2_SYNTH_DIR)
-$(ECO2_SYNTH_NETLIST): RTL_FILES = $(ECO2_RTL_FILES)
-$(ECO2_SYNTH_NETLIST): $(KEYS)/eco2_synth.key
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+$(KEYS)/fixes_src.key: FORCE
+	$(call content_key,design.json $(RELEASED_RTL_FILES) $(BENCH_FILES) $$(find tests/cases -type f | sort) $(ECO1_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(ECO2_PATCHES) $(FIXES_PATCHES) scripts/eco_copy.py,fixes)
 
-# The fix's gates: the flag's and the drain register's next states and read data bit 10 as a module of their own,
-# synthesized onto the spare masters, with each port joined to a register, spare flop or D pin of 1.4's layout
-ECO2_GATE_MODULE := pscch_eco2_deadline_missed
-ECO2_GATES := $(ECO2_DIR)/gates/$(ECO2_GATE_MODULE).v
-ECO2_CONES := $(ECO2_DIR)/gates/gates.txt
-ECO2_RESULTS := $(BUILD)/spares/flow/results/asap7/pscch/$(ECO2)
-.PHONY: eco2 eco2-layout
+$(FIXES_SRC)/design.json: $(KEYS)/fixes_src.key
+	python3 scripts/eco_copy.py eco/$(ECO1) grade/1ghz lowpower eco/$(ECO2) fixes $(FIXES_SRC)
 
-$(ECO2_GATES): eco/$(ECO2)/$(ECO2_GATE_MODULE).sv eco/$(ECO2)/deadline_missed.sdc tools/synth_spares.tcl
-	mkdir -p $(dir $@)
-	$(call SYNTHESIZE_SPARES,$@,eco/$(ECO2)/deadline_missed.sdc,$(ECO2_GATE_MODULE),eco/$(ECO2)/$(ECO2_GATE_MODULE).sv,$(dir $@)synth.log)
+fixes-%: fixes-src
+	$(FIXES_MAKE) $*
 
-$(ECO2_CONES): $(ECO2_GATES) eco/$(ECO2)/ports.txt scripts/eco_cone.py scripts/scan_chains.py
-	python3 scripts/eco_cone.py $(ECO2_GATES) --lef-dir $(KIT_LEF) --ports eco/$(ECO2)/ports.txt --out $@
+# The project's own checks of the revision's final layout: the spare check on the placed and the final layout,
+# floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
+# registers, the four-state reset check of the RTL and the final netlist, the equivalence proof of that netlist
+# with the RTL, the scan shift simulation through every chain, and the clock at the memory pins
+fixes-checks: fixes-leakage
+	$(FIXES_MAKE) spare-check
+	$(FIXES_MAKE) spare-check SPARE_LAYOUT=$(FIXES_RESULTS)/6_final
+	$(FIXES_MAKE) closure-checks floorplan-check
+	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/spares/config.mk --routed
+	$(FIXES_MAKE) xprop XPROP_NETLIST=$(FIXES_RESULTS)/6_final.v
+	$(FIXES_MAKE) equivalence-final
+	$(FIXES_MAKE) scan-sim SCAN_DEF=$(FIXES_RESULTS)/6_final.def
+	$(FIXES_MAKE) layer-faults
+	mkdir -p $(BUILD)/fixes/memory_clocks
+	for corner in SS FF; do \
+	  $(call MEMORY_CLOCK_PINS,$(FIXES_RESULTS)/6_final.odb,$(FIXES_RESULTS)/6_final.spef,$$corner,$(BUILD)/fixes/memory_clocks/1.6_$$corner.log); \
+	done
 
-# The fix on 1.4's final layout, as a flow variant of 1.4's, whose stages it shares
-eco2: $(ECO2_CONES)
-	$(SPARES_MAKE) eco2-layout
-
-eco2-layout: $(ECO2_RESULTS)/6_final.gds
-
-$(KEYS)/eco2.key: $(LEAKAGE_RESULTS)/6_final.gds FORCE
-	$(call content_key,$(LEAKAGE_RESULTS)/6_final.odb $(LEAKAGE_RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_final.spef $(ECO2_CONES) eco/$(ECO2)/layout.tcl $(FLOW_FILES),$(LAYOUT_FLOW))
-
-$(ECO2_RESULTS)/6_final.gds: $(KEYS)/eco2.key
-	rm -rf $(ECO2_RESULTS)
-	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO2) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO2)/layout.tcl RUN_LOG_NAME_STEM=9_eco2 \
-	  ECO2_SOURCE_ODB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb ECO2_SOURCE_SDC=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.sdc \
-	  ECO2_SPEF=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.spef ECO2_CONES=$(CURDIR)/$(ECO2_CONES)
-	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO2) do-6_report do-gds
-
-# The project's own checks of the fixed layout: the spare check with the fix's list of used spares and that list's
-# two faults, floorplan and scan targets, Vt mix, routing layers and the M7 tracks, clock arrival at the port
-# registers, the four-state reset check of the patched RTL and of the fixed netlist, the equivalence proof of that
-# netlist with the patched RTL, and the scan shift simulation, whose chain report must equal 1.4's in views/spares/
-ECO2_USED := eco/$(ECO2)/used_spares.txt
-ECO2_CHECKS := $(ECO2_DIR)/checks
-ECO2_EQ_DIR = $(realpath $(BUILD))/eco2/equivalence
-ECO2_SCAN_DIR := $(ECO2_DIR)/scan
-.PHONY: eco2-checks eco2-used-list
-
-eco2-checks: eco2 eco2-synth
-	$(MAKE) --no-print-directory eco2-used-list
-	$(SPARES_MAKE) spare-check SPARE_LAYOUT=$(ECO2_RESULTS)/6_final SPARE_USED=$(ECO2_USED) SPARE_CHECK_DIR=$(ECO2_DIR)/spare_check
-	rm -rf $(ECO2_CHECKS)
-	mkdir -p $(ECO2_CHECKS)
-	$(call SPARE_DATABASE,$(ECO2_RESULTS)/6_final.odb,$(ECO2_CHECKS)/final.spares.txt,$(ECO2_CHECKS)/final_database.log)
-	$(call USED_LIST_FAULTS,$(ECO2_RESULTS)/6_final.def,$(ECO2_CHECKS)/final.spares.txt,$(ECO2_USED),$(ECO2_CHECKS))
-	python3 scripts/check_floorplan.py $(ECO2_RESULTS)/6_final.def --config flow/spares/config.mk --routed
-	python3 scripts/vt_mix.py $(ECO2_RESULTS)/6_final.def
-	python3 scripts/check_routing_layers.py --tech-lef $(VIEW_TECH_LEF) $(ECO2_RESULTS)/6_final.def
-	for corner in SS FF; do $(call CLOCK_PORTS,$(ECO2_RESULTS)/6_final.def,constraints/pscch_func.sdc,$$corner,$(ECO2_RESULTS)/6_final.spef); done
-	$(MAKE) --no-print-directory eco2-paths
-	$(MAKE) --no-print-directory xprop-rtl SIM_RTL="$(ECO2_RTL_FILES)" MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" VSCRIPTS=$(ECO2_DIR)/vscripts
-	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO2_RESULTS)/6_final.v VSCRIPTS=$(ECO2_DIR)/vscripts CELL_MODELS=$(CELL_MODELS)
-	rm -rf $(ECO2_EQ_DIR)
-	mkdir -p $(ECO2_EQ_DIR)/ref $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/hints
-	awk 'NR == FNR { if ($$1 !~ /^#/) register["flop:" $$1] = $$2; next } \
-	  $$3 in register { print $$1, register[$$3]; found++ } END { exit found != 2 }' \
-	  eco/$(ECO2)/registers.txt $(ECO2_USED) > $(ECO2_DIR)/register_names.txt
-	$(MAKE) --no-print-directory equivalence-final-run EQ_DIR=$(ECO2_EQ_DIR) EQ_LAYOUT=$(ECO2_RESULTS)/6_final.odb \
-	  RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR) EQ_REGISTER_NAMES=$(CURDIR)/$(ECO2_DIR)/register_names.txt
-	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(ECO2_RESULTS)/6_final.def SCAN_DIR=$(ECO2_SCAN_DIR)
-	test "$$(head -n 1 views/spares/pscch_scan.txt | cut -d, -f1)" = "$$(head -n 1 $(ECO2_SCAN_DIR)/chains.txt | cut -d, -f1)"
-	diff <(tail -n +2 views/spares/pscch_scan.txt) <(tail -n +2 $(ECO2_SCAN_DIR)/chains.txt)
-	@echo "the fixed layout's scan flops and chains equal 1.4's in views/spares/pscch_scan.txt"
-
-# Timing into the three D pins that the fix drives, at SS and FF with sign-off's derates
-ECO2_D_NETS := eco2_drain_previous_next eco2_deadline_missed_next eco2_rdata_10_next
-.PHONY: eco2-paths
-
-eco2-paths:
-	mkdir -p $(ECO2_DIR)
-	$(call ECO_PATHS,$(ECO2_RESULTS)/6_final.odb,$(ECO2_RESULTS)/6_final.sdc,$(ECO2_RESULTS)/6_final.spef,$(ECO2_D_NETS),$(ECO2_DIR)/paths.log)
-
-# The committed list of used spares against the one that the fix's layout stage wrote
-eco2-used-list: eco2
-	diff <(grep -v '^#' $(ECO2_USED)) <(grep -v '^#' $(ECO2_RESULTS)/used_spares.txt)
-	@echo "$(ECO2_USED) lists the spares that the layout uses"
-
-# Hand-off views of the fixed layout, with the spare list naming each used spare's gate in the fix
-ECO2_VIEWS := $(BUILD)/views_$(ECO2)
-.PHONY: eco2-views-layout eco2-views-check-layout
-
-eco2-views-layout:
-	$(SPARES_MAKE) views-layout VIEW_SOURCE=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS) SPARE_USED=$(CURDIR)/$(ECO2_USED)
-
-eco2-views-check-layout:
-	$(SPARES_MAKE) views-check-layout VIEW_SOURCE=$(ECO2_RESULTS) VIEWS=$(ECO2_VIEWS)
-
-sources-eco2: $(ECO2_SRC)/design.json
-	signoff run -j $(THREADS) signoff/pscch_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/sources_eco2
+sources-fixes: $(FIXES_SRC)/design.json
+	signoff run -j $(THREADS) signoff/pscch_fixes.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_fixes
 
 # Clock arrival at every memory clock pin and hold and setup at the memory inputs, one corner a session,
 # for the 1.0 and the 1.3 final layouts
@@ -887,11 +833,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) RESOLUTION=$(3
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 .PHONY: pictures
 
-pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leakage eco2
+pictures: $(ECO1_RESULTS)/6_final.gds grade-leakage lowpower-leakage spares-leakage fixes-leakage
 	mkdir -p $(BUILD)/pictures
-	$(call PICTURE,$(ECO2_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.5.png,0.375)
-	python3 scripts/eco_picture.py $(ECO2_RESULTS)/6_final.def $(BUILD)/pictures/eco2_spares_1.5.png --lef-dir $(KIT_LEF) \
-	  --area 50 0 135 60 --names $(ECO2_USED) --pixels 1400 --grow 0.5
+	$(call PICTURE,$(FIXES_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.6.png,0.375)
 	$(call PICTURE,$(SPARES_RESULTS)/6_final.def,$(BUILD)/pictures/layout_1.4.png,0.375)
 	python3 scripts/eco_picture.py $(SPARES_RESULTS)/6_final.def $(BUILD)/pictures/spares_1.4.png --lef-dir $(KIT_LEF) \
 	  --area 0 0 231.984 155.52 --prefix spare_ --pixels 1400 --grow 1.5
@@ -943,19 +887,18 @@ layer-faults: $(RESULTS)/3_place.odb
 	rm $(LAYER_FAULTS)/stack_on_reserved_track.def
 	@echo "every bad layout was caught"
 
-# Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade, release 1.3 and release 1.5
+# Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade, release 1.3 and release 1.6
 # beside the flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so
 # the eight run at once. Release 1.4 starts from 1.3's stages, so its flow follows, with the spare check's faults.
-ci: rtl model-tests grade-src lowpower-src eco2-src
+ci: rtl model-tests grade-src lowpower-src fixes-src
 	$(MAKE) lowpower-rtl
-	$(MAKE) -j8 sources sources-eco1 sources-1ghz sources-lowpower sources-eco2 ci-flow grade-ci-flow lowpower-ci-flow
+	$(MAKE) -j8 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow
 	$(MAKE) power-report-faults memory-gate-fault
 	$(MAKE) spares-ci-flow
 
 ci-flow:
 	$(MAKE) -j1 checks floorplan-check layer-faults equivalence early xprop scan-sim
 
-# Full sign-off on the finished layout
 # Full sign-off on the final layout, after the project's own checks of it and the hand-off views,
 # which sign-off compares with the committed ones
 signoff: signoff-layouts closure-checks floorplan-check xprop views
@@ -964,23 +907,22 @@ signoff: signoff-layouts closure-checks floorplan-check xprop views
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_DEF=$(LEAKAGE_RESULTS)/6_final.def
 	status=0; \
-	$(MAKE) -k -j5 eco1-checks grade-checks lowpower-checks spares-checks eco2-checks || status=1; \
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-eco2 || status=1; \
+	$(MAKE) -k -j5 eco1-checks grade-checks lowpower-checks spares-checks fixes-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-fixes || status=1; \
 	exit $$status
 
-# The final layouts of 1.0, the grade and 1.3 share no files, so they are built side by side, and 1.4, which
-# starts from 1.3's stages, after them, then the fix on 1.4's layout.
+# The final layouts of 1.0, the grade, 1.3 and 1.6 share no files, so they are built side by side, and 1.4, which
+# starts from 1.3's stages, after them.
 .PHONY: signoff-layouts
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j3 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage lowpower-leakage
+	$(MAKE) --no-print-directory -j4 $(LEAKAGE_RESULTS)/6_final.gds grade-leakage lowpower-leakage fixes-leakage
 	$(MAKE) --no-print-directory spares-leakage
-	$(MAKE) --no-print-directory eco2
 
-# The configurations write to folders of their own, so two runs go side by side (three would not fit in
-# memory), except when they record: each would then write runs/signoff.csv.
-SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j2)
-.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-eco2
+# The configurations write to folders of their own, so three runs go side by side (about 29 GB together), except
+# when they record: each would then write runs/signoff.csv.
+SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),-j1,-j3)
+.PHONY: signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-fixes
 
 signoff-released:
 	signoff run -j $(THREADS) signoff/pscch.toml $(SIGNOFF_FLAGS)
@@ -997,8 +939,8 @@ signoff-lowpower: lowpower-synth
 signoff-spares: lowpower-synth
 	signoff run -j $(THREADS) signoff/pscch_spares.toml $(SIGNOFF_FLAGS)
 
-signoff-eco2: eco2-synth
-	signoff run -j $(THREADS) signoff/pscch_eco2.toml $(SIGNOFF_FLAGS)
+signoff-fixes: fixes-synth
+	signoff run -j $(THREADS) signoff/pscch_fixes.toml $(SIGNOFF_FLAGS)
 
 versions:
 	$(TOOL_VERSIONS)
