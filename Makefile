@@ -57,13 +57,14 @@ FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares
 SYNTH_SCRIPT := tools/synth.tcl
 endif
 # Release 1.6 is release 1.5's function with the faults of the register port, the sample stream and STATUS
-# mended: its own copy of the sources and its own synthesis, laid out with release 1.4's settings and spare step.
+# mended: its own copy of the sources and its own synthesis, laid out with release 1.4's settings and spare step
+# (flow/fixes/config.mk).
 ifeq ($(GRADE),fixes)
 SYNTH_SDC := constraints/pscch_func.sdc
 FLOW_SDC := constraints/pscch_flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares/*) flow/1ghz/floorplan.tcl)
-LAYOUT_CONFIG := flow/spares/config.mk
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/lowpower/* flow/spares/* flow/fixes/*) flow/1ghz/floorplan.tcl)
+LAYOUT_CONFIG := flow/fixes/config.mk
 SYNTH_SCRIPT := tools/synth.tcl
 endif
 SHIFT_SDC := constraints/pscch_shift.sdc
@@ -779,7 +780,7 @@ fixes-checks: fixes-leakage
 	$(FIXES_MAKE) spare-check
 	$(FIXES_MAKE) spare-check SPARE_LAYOUT=$(FIXES_RESULTS)/6_final
 	$(FIXES_MAKE) closure-checks floorplan-check
-	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/spares/config.mk --routed
+	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/fixes/config.mk --routed
 	$(FIXES_MAKE) xprop XPROP_NETLIST=$(FIXES_RESULTS)/6_final.v
 	$(FIXES_MAKE) equivalence-final
 	$(FIXES_MAKE) scan-sim SCAN_DEF=$(FIXES_RESULTS)/6_final.def
@@ -787,6 +788,30 @@ fixes-checks: fixes-leakage
 	mkdir -p $(BUILD)/fixes/memory_clocks
 	for corner in SS FF; do \
 	  $(call MEMORY_CLOCK_PINS,$(FIXES_RESULTS)/6_final.odb,$(FIXES_RESULTS)/6_final.spef,$$corner,$(BUILD)/fixes/memory_clocks/1.6_$$corner.log); \
+	done
+
+# Release 1.6's testbench on release 1.5's RTL: the four runs that carry the new parts must fail there, and the
+# other eight must pass
+FIXES_ON_ECO2 := $(BUILD)/fixes/bench_on_1.5
+FIXES_FAILING_RUNS := reset_step arm_points end_of_slot deadline_missed
+FIXES_PASSING_RUNS := workload mixed malformed backpressure registers core_reset cfg_reset end_of_slot_reset
+.PHONY: fixes-bench-on-1.5
+
+fixes-bench-on-1.5: RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+fixes-bench-on-1.5: BENCH_FILES = $(FIXES_SRC)/tb/pscch_tb.sv
+fixes-bench-on-1.5: MODEL_FILES = $(wildcard sim/*.sv lowpower/sim/*.sv)
+fixes-bench-on-1.5: $(ECO2_SRC)/design.json $(FIXES_SRC)/design.json
+	rm -rf $(FIXES_ON_ECO2)
+	mkdir -p $(FIXES_ON_ECO2)
+	for run in $(FIXES_FAILING_RUNS); do \
+	  $(call SIMULATE,$(FIXES_ON_ECO2)/$$run.log,+test=$$run) || true; \
+	  line=$$(grep -m 1 '^BENCH FAIL' $(FIXES_ON_ECO2)/$$run.log) || { echo "$$run: passed on 1.5's RTL"; exit 1; }; \
+	  echo "$$run: $$line"; \
+	done
+	for run in $(FIXES_PASSING_RUNS); do \
+	  $(call SIMULATE,$(FIXES_ON_ECO2)/$$run.log,+test=$$run) && [ "$$(tail -n 1 $(FIXES_ON_ECO2)/$$run.log)" = "BENCH PASS" ] \
+	    || { echo "$$run: failed on 1.5's RTL, see $(FIXES_ON_ECO2)/$$run.log"; exit 1; }; \
+	  echo "$$run: BENCH PASS"; \
 	done
 
 sources-fixes: $(FIXES_SRC)/design.json
@@ -889,11 +914,12 @@ layer-faults: $(RESULTS)/3_place.odb
 
 # Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade, release 1.3 and release 1.6
 # beside the flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so
-# the eight run at once. Release 1.4 starts from 1.3's stages, so its flow follows, with the spare check's faults.
+# the eight run at once. Then 1.3's own faults and 1.6's testbench on 1.5's RTL, and last release 1.4, which
+# starts from 1.3's stages, with the spare check's faults.
 ci: rtl model-tests grade-src lowpower-src fixes-src
 	$(MAKE) lowpower-rtl
 	$(MAKE) -j8 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow
-	$(MAKE) power-report-faults memory-gate-fault
+	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5
 	$(MAKE) spares-ci-flow
 
 ci-flow:
