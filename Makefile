@@ -795,12 +795,15 @@ fixes-checks: fixes-leakage
 FIXES_ON_ECO2 := $(BUILD)/fixes/bench_on_1.5
 FIXES_FAILING_RUNS := reset_step arm_points end_of_slot deadline_missed
 FIXES_PASSING_RUNS := workload mixed malformed backpressure registers core_reset cfg_reset end_of_slot_reset
-.PHONY: fixes-bench-on-1.5
+.PHONY: fixes-bench-on-1.5 fixes-bench-on-1.5-run
 
-fixes-bench-on-1.5: RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
-fixes-bench-on-1.5: BENCH_FILES = $(FIXES_SRC)/tb/pscch_tb.sv
-fixes-bench-on-1.5: MODEL_FILES = $(wildcard sim/*.sv lowpower/sim/*.sv)
+# The run's own settings go to a make of its own, since a target's settings would reach its prerequisites' keys
 fixes-bench-on-1.5: $(ECO2_SRC)/design.json $(FIXES_SRC)/design.json
+	$(MAKE) --no-print-directory fixes-bench-on-1.5-run BENCH_FILES=$(FIXES_SRC)/tb/pscch_tb.sv \
+	  MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')"
+
+fixes-bench-on-1.5-run:
 	rm -rf $(FIXES_ON_ECO2)
 	mkdir -p $(FIXES_ON_ECO2)
 	for run in $(FIXES_FAILING_RUNS); do \
