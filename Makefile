@@ -775,12 +775,12 @@ fixes-%: fixes-src
 # The project's own checks of the revision's final layout: the spare check on the placed and the final layout,
 # floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
 # registers, the four-state reset check of the RTL and the final netlist, the equivalence proof of that netlist
-# with the RTL, the scan shift simulation through every chain, and the clock at the memory pins
+# with the RTL, the scan shift simulation through every chain, and the clock at the memory pins. The final
+# layout's floorplan check comes last, so that its utilization window, which 1.6 misses, stops no other check.
 fixes-checks: fixes-leakage
 	$(FIXES_MAKE) spare-check
 	$(FIXES_MAKE) spare-check SPARE_LAYOUT=$(FIXES_RESULTS)/6_final
 	$(FIXES_MAKE) closure-checks floorplan-check
-	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/fixes/config.mk --routed
 	$(FIXES_MAKE) xprop XPROP_NETLIST=$(FIXES_RESULTS)/6_final.v
 	$(FIXES_MAKE) equivalence-final
 	$(FIXES_MAKE) scan-sim SCAN_DEF=$(FIXES_RESULTS)/6_final.def
@@ -789,6 +789,7 @@ fixes-checks: fixes-leakage
 	for corner in SS FF; do \
 	  $(call MEMORY_CLOCK_PINS,$(FIXES_RESULTS)/6_final.odb,$(FIXES_RESULTS)/6_final.spef,$$corner,$(BUILD)/fixes/memory_clocks/1.6_$$corner.log); \
 	done
+	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/fixes/config.mk --routed
 
 # Release 1.6's testbench on release 1.5's RTL: the four runs that carry the new parts must fail there, and the
 # other eight must pass
