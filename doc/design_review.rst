@@ -6,8 +6,9 @@ through it. A second reading of the plan and the requirements added the cases R1
 sign-off added R20 and R21. The rows E1 to E4 belong to ECO 1 (release 1.1, the end-of-slot flag). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 The rows G1 and G2 belong to release 1.2, the 1 GHz grade, the rows P1 to P4 to release 1.3, power
-recovered at 850 MHz, the rows S1 to S4 to release 1.4, spare cells for metal-only fixes, and the rows M1 to M5
-to release 1.5, the deadline-missed flag made in metal.
+recovered at 850 MHz, the rows S1 to S4 to release 1.4, spare cells for metal-only fixes, the rows M1 to M5
+to release 1.5, the deadline-missed flag made in metal, and the rows F1 to F3 to release 1.6, faults mended.
+Parts of a run are named after it (``reset_step``, part ``reset_request``).
 Testbench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -50,9 +51,15 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - ``rst_core_n`` while the core's acknowledge crosses into ``clk_cfg`` still raises ``cfg_ack``, or a
        request is performed twice.
      - serious
-     - The ``clk_cfg`` side has its own synchronizer of the core reset, ignores the acknowledge while it is
-       asserted and keeps the request pending. Read data are captured on the synchronized acknowledge.
-     - ``reset_step``; ``core_reset``
+     - The ``clk_cfg`` side has its own synchronizer of the core reset, clears every stage behind the
+       acknowledge synchronizer and accepts no acknowledge while its sample is high, and keeps the request
+       raised, so the core performs it once after the reset. A request acknowledged in the reset's first
+       ``clk_cfg`` cycle is raised again at once and performed once more after the reset, without a second
+       acknowledge.
+     - ``reset_request`` (a write of ``TIMEOUT`` with the core reset swept in 250 ps steps over the whole
+       handshake and past the acknowledge, each value read back, and reads of ``ID`` and ``TIMEOUT``);
+       ``reset_step``; ``core_reset``; a monitor in every run that fails on ``cfg_ack`` rising one
+       ``clk_cfg`` cycle or more into a core reset
    * - R6
      - Arming the next slot while the previous one decodes changes E, A and the slot number under the
        previous slot's candidates.
@@ -129,11 +136,14 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The asynchronously asserted copy of the core reset feeds ordinary ``clk_cfg`` flops, which can resolve
        differently in one cycle, so ``cfg_ack`` could rise with stale read data.
      - serious
-     - The acknowledge qualified by the reset copy is sampled by one flop and resolved by a second, which
-       alone drives ``cfg_ack`` and the handshake state. Read data are captured on the synchronized
-       acknowledge alone.
-     - Crossing check of the sign-off; ``reset_step``. A zero-delay simulation cannot show metastability, so
-       the structure is what is checked.
+     - One flop samples the reset copy, and that sample alone steers the acknowledge stages, ``cfg_ack`` and
+       the handshake state. The port takes a request only when the acknowledge synchronizer itself shows low,
+       so a reset value left in it is never taken for the core's acknowledge. Read data are captured on the
+       synchronized acknowledge alone.
+     - ``reset_release`` (both resets, one released 0.5 to 7.5 ns before the other in either order, then a read
+       of ``ID`` and a write read back, each acknowledged no earlier than the eighth ``clk_cfg`` edge);
+       ``reset_request``; crossing check of the sign-off. A zero-delay simulation cannot show metastability,
+       so the structure is what is checked.
    * - R19
      - With one set of working registers it was open which configuration a pending arm uses.
      - serious
@@ -359,3 +369,32 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        flag must know the release from the chip's revision, and otherwise keeps reading ``DEADLINE``.
      - The integration notes (``doc/integration.rst``, Release 1.5) and the interface description
        (``doc/interface.rst``, Release 1.5).
+   * - F1
+     - ``DEADLINE`` aged a beat modulo 4,096 with the subtraction done at 20 bits, so a wrap of the 12-bit stamp
+       clock between a beat's arrival and its store pulse gave a figure near 0xFFFFF and set ``STATUS[10]``.
+     - serious
+     - The difference is taken at 12 bits, and each stamp keeps a count of the stamp clock's laps since it was
+       written and an expired bit, so the age is exact up to 0xFFFFF and saturates beyond, also for a beat
+       held over a slot boundary.
+     - ``deadline_missed``, parts ``deadline_wrap`` (16 slots whose last stored beat waits across the wrap,
+       two closed by the timeout, four controls) and ``deadline_held`` (beats held over the boundary for
+       7,000 and 95,000 cycles, at a lap boundary and at 2^20 cycles)
+   * - F2
+     - ``STATUS[4]`` was set at the end of every construction, also when a newer arm had been accepted during
+       it, so firmware could read the old slot's ``CARRIER_INFO`` as the new one's.
+     - serious
+     - The bit is set only when no newer arm is pending; the newer arm sets it when its own construction ends.
+     - ``arm_points``, part ``arm_done`` (a zero-mask arm during a construction, an arm landing from two cycles
+       before to five after the construction's end, and a pending arm with carriers)
+   * - F3
+     - The sequencer kept a slot receiving until its last words were written, while the intake had ended it
+       at the beat that finished its last carrier. Beats in between were dropped with an arm pending, and a
+       timeout in between set bit 9 but kept the last symbol numbers.
+     - serious
+     - The intake's close is the one moment: bit 0 falls, the timeout stops, bit 9 is set only by a timeout
+       close (which clears the last symbol numbers) and the hold-off starts. Beats taken behind the closing
+       beat wait at evaluation for the queued slot and are decoded again with its configuration.
+     - ``end_of_slot``, parts ``close_pending`` (400 beats behind the close, the next slot's own beats behind
+       it, a newly armed carrier held over the boundary, a closing beat that waits behind zero fill, and no arm
+       pending) and ``close_timeout`` (the last beat 60, 20, 5, 1 and 0 cycles before the timeout, one cycle
+       after it and never)

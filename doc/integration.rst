@@ -291,15 +291,22 @@ functional frequencies). The two resets are independent, and either may be asser
      - Empties the front end, decoder and record queue, returns the registers to their reset values and drops
        ``s_axis_tready`` and ``sci_valid``. ``s_axis_tready`` has its own synchronizer, so no beat is taken on
        the reset edge. A register request in flight is not acknowledged, and the core performs it once after
-       its reset ends. The ``clk_cfg`` copy discards an acknowledge that was crossing when the reset came.
+       its reset ends. The ``clk_cfg`` copy discards an acknowledge that was crossing when the reset came. A
+       request acknowledged within one ``clk_cfg`` cycle after the assertion is performed again after it.
    * - ``rst_cfg_n``
      - ``u_cfg_reset_sync`` (``clk_cfg``)
      - Returns the register-port handshake to idle and drops ``cfg_ack``. The core, its registers and a slot in
-       progress carry on. After the release the port waits for the core's acknowledge to fall before it takes
-       a new request, so a stale acknowledge is never returned.
+       progress carry on. After the release the port takes a new request only once its synchronizer shows the
+       core's acknowledge low, so neither a stale acknowledge nor a reset value is ever returned.
 
 A request raised in the first ``clk_cfg`` cycle after either reset ends is taken normally, and it waits
-until the core's reset has ended.
+until the core's reset has ended. The register port's behaviour at each reset is given in the interface
+specification (Register port).
+
+``s_axis_tready`` falls asynchronously when ``rst_core_n`` asserts, at any point of the ``clk_core`` cycle,
+through the asynchronous set of ``u_tready_reset_sync`` and one gate. No hand-off timing model has an arc for
+that fall. The stream's source should take ``rst_core_n`` as its own reset too, as AXI4-Stream resets both ends
+of a stream together, or else tolerate ``s_axis_tready`` falling between its clock edges.
 
 Scan
 ----
@@ -972,6 +979,9 @@ standard cells leak 30.19 uW at TT after recovery, 53.13 uW before.
 Release 1.5, the deadline-missed flag
 -------------------------------------
 
+Release 1.5's fixed layout was not released. Release 1.6 (below) carries its function in a layout of its own,
+and what follows describes the fixed layout as it was built.
+
 Release 1.5 is release 1.4 with ``STATUS[10]``, deadline missed, made in the metal and via masks from 1.4's
 spare cells (``doc/plan.rst``, Release 1.5, and ``doc/interface.rst``, Release 1.5). The cells, their places, the
 die, the pins, the pin order and the grid are 1.4's, so the top keeps 1.4's placement, power hook-up and feed
@@ -1029,3 +1039,64 @@ fix is identified by the chip's own revision. On 1.0 to 1.4 bit 10 of ``STATUS``
 also after a slot that misses its deadline. Firmware that relies on the flag must therefore know from the
 chip's revision that the part holds release 1.5. Firmware that cannot tell keeps reading ``DEADLINE`` after
 each slot, which gives the same information on every release.
+
+Release 1.6, faults mended
+--------------------------
+
+Release 1.6 is release 1.5's function with five faults mended (``doc/interface.rst``, Release 1.6, and
+``doc/plan.rst``, Release 1.6). It is a new layout from RTL in the die, pins, pin order and grid of 1.0 to 1.4,
+so the top places it where it placed 1.4 and takes its views from ``views/fixes/`` and ``build/views_fixes/``.
+The figures below come from the final layout and its checks (``make fixes-checks``, ``runs/r29_fixes.rst``).
+
+Views against 1.4
+~~~~~~~~~~~~~~~~~
+
+The LEF has 1.4's size, pins, pin shapes and reserved M7 tracks, and ``pscch_pin_order.txt`` equals 1.4's byte
+for byte. Every arc of the timing models moves, as for any new layout, and the spare list
+``views/fixes/pscch_spares.txt`` names 66 groups and 1,518 spares, all free, where 1.4 has 68 and 1,564. The
+16 scan chains hold 752 or 753 flops, 132 of them spare.
+
+.. list-table:: Timing models of 1.6 against 1.4, range of the change over the arcs of an interface (ps)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Arc
+     - SS
+     - FF
+   * - ``s_axis_*``
+     - clock to output (``s_axis_tready``)
+     - +257.3 to +289.3
+     - +80.7 to +84.7
+   * - ``s_axis_*``
+     - setup, hold
+     - -92.0 to +82.7, +21.9 to +135.9
+     - -33.0 to +52.8, -3.3 to +49.0
+   * - ``sci_*``
+     - clock to output, setup, hold
+     - -116.4 to +159.9, -52.1 to +11.3, +41.5 to +52.7
+     - -64.0 to +55.9, -12.2 to +5.6, +13.5 to +28.0
+   * - ``cfg_*``
+     - clock to output, setup, hold
+     - +26.9 to +128.8, -95.9 to -32.8, +47.3 to +98.3
+     - +17.0 to +63.0, -43.1 to -12.6, +19.9 to +40.6
+
+The figures come from ``python3 scripts/compare_models.py --by-interface views/spares/pscch_top_ss.lib
+views/fixes/pscch_top_ss.lib`` (and ``_ff``). ``s_axis_tready`` now leaves from the sequencer's hold-off
+register, which sees the clock later than the intake's ready register that 1.4's worst path started from. It
+still meets its 470 ps budget inside the block (sign-off's ``slack``), and the model carries the longer delay
+for the top's own timing.
+
+The clock reaches the port registers at 321.8 ps at SS over a spread of 53.8 ps for ``clk_core`` and at
+333.9 ps over 3.6 ps for ``clk_cfg`` (1.4: 264.3 and 264.6 ps), and at 188.4 and 174.9 ps at FF.
+
+Telling 1.6 from 1.5 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ID register reads ``0x50534343`` in every release, so firmware knows 1.6 from the chip's revision. Firmware
+written for 1.0 to 1.5 runs unchanged on 1.6. What it sees differently is that ``STATUS`` bit 0 falls at the
+close of a slot rather than when its last words are written, bit 4 stays clear while a newer arm waits, bit 9
+is set only when the timeout closed a slot, ``DEADLINE`` no longer jumps to 0xFFFFF for a slot that was on
+time, and the first access after the resets returns the right value whatever their order. Beats sent right
+after a slot's closing beat, with the next slot armed, now reach that next slot.
+

@@ -140,11 +140,22 @@ the block does not need it: a beat of another carrier or symbol closes the curre
 Dropped beats cost the block nothing beyond the cycle that takes them, so beats dropped in place of idle
 cycles leave the time at which records leave unchanged.
 
-``s_axis_tready`` is low while the core is in reset, while the PRB buffers are full, while the block fills
-the words of missing PRBs, while code construction runs, and from the close of a slot to the start of the next
-when an arm is pending. Otherwise it is high, and beats that no slot needs are taken and dropped.
+A slot closes in the cycle in which the block evaluates the beat that leaves none of its armed carriers open,
+or in which it takes the timeout with a carrier still open. A beat is evaluated at least three cycles after it is
+taken, and later while the block fills the words of missing PRBs.
 
-Each accepted beat is handled in four steps. First, a beat of another carrier or symbol than the current
+``s_axis_tready`` is low while the core is in reset, while the PRB buffers are full, while the block fills
+the words of missing PRBs, while code construction runs, and, when an arm is pending, from the second cycle
+after the close of a slot until the next slot receives. Otherwise it is high, and beats that no slot needs are
+taken and dropped. Up to four beats can be taken behind the beat that closes a slot before ``s_axis_tready``
+falls. With an arm pending they are kept, and the next slot handles them as its first beats with its own
+configuration. Without one they are dropped like any beat that no slot needs, and an arm written later keeps
+only those of them not yet evaluated. A slot closed by the timeout takes no beat after its close.
+
+``s_axis_tready`` falls asynchronously when ``rst_core_n`` asserts, at any point of the ``clk_core`` cycle
+(Resets in the integration notes).
+
+Each evaluated beat is handled in four steps. First, a beat of another carrier or symbol than the current
 carrier symbol (the last one stored) closes the current carrier symbol. Second, the beat's carrier opens or
 finishes. Third, the beat is classified, and a dropped beat increments the first matching counter. Fourth,
 ``s_axis_tlast`` closes the beat's own symbol if it is a PSCCH symbol of an open carrier that is not closed yet,
@@ -179,8 +190,13 @@ also when the beat itself was dropped.
      - Otherwise
      - stored
 
-Every accepted beat of carrier c, dropped or stored, updates that carrier's last symbol number, which only a
-core reset or a slot timeout clears. After an arm, a carrier opens on a beat whose symbol is at most
+A dropped beat is counted one cycle after it is evaluated. A beat taken while the block fills the words of
+missing PRBs or ends a carrier waits for that work, up to several hundred cycles, so up to four beats can be
+taken but not yet counted, and a clear or read in between does not see them. A beat kept for the next slot is
+counted when that slot evaluates it.
+
+Every evaluated beat of carrier c, dropped or stored, updates that carrier's last symbol number, which only a
+core reset or a slot closed by the timeout clears. After an arm, a carrier opens on a beat whose symbol is at most
 f + nsym - 1 if the carrier has no last symbol number, if the symbol is below the last one, or if the last one
 was below f. A stored beat of a later PSCCH symbol closes the earlier symbols of its carrier. A carrier is done
 when its last PSCCH symbol closes, on a beat of a later symbol or a lower symbol number, or on the timeout.
@@ -194,7 +210,9 @@ SCI records
 
 ``sci_valid`` and ``sci_ready`` follow the usual valid/ready rule: a record is taken in a cycle with both
 high, ``sci_data`` is stable while ``sci_valid`` is high and ``sci_ready`` low, and ``sci_valid`` never falls
-without a transfer except at a core reset. Every armed carrier gives exactly S records per slot (S its
+without a transfer except at a core reset. ``sci_valid`` is a register with a synchronous reset, so a record
+taken on the first ``clk_core`` edge after ``rst_core_n`` falls is delivered, and ``sci_valid`` is low from the
+second edge. Every armed carrier gives exactly S records per slot (S its
 subchannels), in the order in which the carriers were received in full, subchannels ascending. Carriers closed
 together by the timeout go in carrier order.
 
@@ -271,23 +289,33 @@ Register port
 The port is a four-phase handshake on ``clk_cfg``. The requester raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` stable, waits for ``cfg_ack`` to rise, then drops ``cfg_req``, and
 ``cfg_ack`` falls after that. The next request may start once ``cfg_ack`` is low. The core performs each
-request exactly once. A register access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+request exactly once, except after a core reset as the table below gives. Away from resets, ``cfg_ack`` rises on
+the seventh ``clk_cfg`` edge after the edge that raised ``cfg_req``, so the requester sees it on the eighth.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - ``rst_core_n`` asserted while a request is outstanding
+   * - ``rst_core_n`` asserted while a request is outstanding, the acknowledge crossing into ``clk_cfg``
+       included
      - ``cfg_ack`` stays low, the request stays pending, and the core performs it once after its reset ends,
        also when the core had already performed it before the reset
-   * - ``rst_core_n`` asserted while the acknowledge is crossing into ``clk_cfg``
-     - the acknowledge never reaches ``cfg_ack``; the request is performed again after the reset
+   * - ``rst_core_n`` asserted less than one ``clk_cfg`` cycle before the edge on which ``cfg_ack`` would rise
+     - ``cfg_ack`` can still rise, at most one ``clk_cfg`` cycle after the assertion. The port then performs
+       the request once more after the core's reset ends, with no second acknowledge, so a write takes effect.
+       A read so acknowledged returns the value from before the reset. An assertion within the setup time of
+       that edge may count as coming after it
+   * - ``rst_core_n`` asserted after ``cfg_ack`` rose
+     - the request was performed, and the reset then returns the registers to their reset values
    * - ``rst_cfg_n`` asserted during a handshake
-     - ``cfg_ack`` goes low; after the reset the port waits for the core's acknowledge to fall before it takes
-       a new request
+     - ``cfg_ack`` goes low. The request is performed once if the port had passed it to the core (on the
+       second ``clk_cfg`` edge after ``cfg_req`` rose) before the reset, and not at all otherwise. A repeat
+       after a core reset that has not been made yet is dropped. After the release the port takes a new request
+       only once it sees the core's acknowledge low
    * - Request in the first ``clk_cfg`` cycle after either reset ends
-     - taken normally (delayed until the core's reset has ended)
+     - taken normally, and acknowledged only after the core has performed it once its reset has ended, so never
+       before the eighth ``clk_cfg`` edge
 
 Registers
 ---------
@@ -315,13 +343,19 @@ copies them, and a slot always uses the copy of its own arm.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
-     - [0] receiving, [1] decoding, [2] arm pending, [3] constructing, [4] arm done (set when the last arm's
-       construction finished, cleared by the next accepted arm), [8] arm overrun (W1C), [9] timeout (W1C),
-       [10] deadline missed (W1C, from release 1.5, 0 in 1.0 to 1.4), [14:12] output queue level
+     - [0] receiving (from the first cycle after construction until two cycles after the slot's close),
+       [1] decoding (set while a candidate of a carrier already written has no record taken yet), [2] arm
+       pending, [3] constructing, [4] arm done (set when the construction of the last accepted arm has finished,
+       so clear while a newer accepted arm waits or constructs), [8] arm overrun (W1C), [9] timeout (W1C, set
+       when the timeout closed a slot), [10] deadline missed (W1C, from release 1.5, 0 in 1.0 to 1.4),
+       [14:12] output queue level
    * - 0x000C
      - ``TIMEOUT``
      - RW
-     - [23:0] slot timeout in ``clk_core`` cycles from the start of receiving (200000)
+     - [23:0] slot timeout in ``clk_core`` cycles, counted from the slot's first receiving cycle (the first
+       cycle with ``s_axis_tready`` high after construction). A beat taken up to TIMEOUT + 1 cycles later is
+       still the slot's. Not copied by an arm: the receiving slot compares its count with the current value,
+       so a value at or below the count closes it at once (200000)
    * - 0x0010
      - ``LLR_GAIN``
      - RW
@@ -330,7 +364,8 @@ copies them, and a slot always uses the copy of its own arm.
      - ``DEADLINE``
      - RO
      - [19:0] last completed slot: cycles from its last stored PSCCH beat to the acceptance of its last record,
-       saturating (0)
+       that is the difference of the cycle numbers of the edge that took the beat at the port and the edge that
+       accepted the record, saturating; 0 for a slot that stored no PSCCH beat (0)
    * - 0x0018
      - ``RECORDS``
      - RO, a write clears
@@ -359,7 +394,7 @@ copies them, and a slot always uses the copy of its own arm.
      - ``CARRIER_CFG`` (c = 0 .. 3)
      - RW
      - [3:0] subchannels S (10; 0 acts as 1, above 10 as 10), [4] three PSCCH symbols (1), [11:8] first PSCCH
-       symbol f (1)
+       symbol f (1); fields read back as written
    * - 0x0104 + 0x10 c
      - ``CARRIER_DMRS_ID``
      - RW
@@ -370,12 +405,13 @@ copies them, and a slot always uses the copy of its own arm.
      - [3:0] frequency resource bits 0..9 (9), [4] time resource bits 9 when set, else 5 (1), [7:5] reservation
        period bits 0..4 (4), [9:8] DMRS pattern bits 0..2 (2), [11:10] additional MCS table bits 0..2 (2),
        [12] PSFCH bit (1), [15:13] reserved bits 2..4 (4); larger values act as the maximum, reserved below 2
-       acts as 2
+       acts as 2; fields read back as written
    * - 0x010C + 0x10 c
      - ``CARRIER_INFO``
      - RO
-     - working set of the current slot: [5:0] A, [24:16] threshold T; 0 after a core reset until the first arm,
-       and T reads 0 from an arm until its construction has finished
+     - working set of the current slot: [5:0] A, [24:16] threshold T; 0 after a core reset until the first arm.
+       A carrier outside the working mask shows its copied A and T 0. T reads 0 from the start of an arm's
+       construction until it has finished
 
 The payload size is A = 3 + frequency + time + reservation + DMRS pattern + 2 + 2 + 1 + 5 + MCS table +
 PSFCH + reserved bits, so the reset values give A = 44.
@@ -386,8 +422,8 @@ Arming
 An ``ARM`` write copies the slot number, the carrier mask, every carrier's configuration and ``LLR_GAIN``
 into the pending set and sets ``STATUS`` bit 2. When no slot is in flight, the pending set becomes the working
 set, construction runs (bit 3) and the slot starts receiving (bit 0). A slot is in flight from the start of
-construction until its last record has been taken. An arm with a zero mask completes at once and gives no
-records.
+construction until its last record has been taken. An arm with a zero mask is pending behind a slot in flight
+like any other arm. When taken it becomes the working set, sets ``STATUS`` bit 4 at once and gives no records.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +577,33 @@ next edge. For one cycle a read can see the new figure with the flag still clear
      - cleared, and a slot that the reset cuts never closes, so it never sets the flag
    * - ``clk_cfg`` reset alone (``rst_cfg_n``)
      - unchanged
+
+Release 1.6, faults mended
+--------------------------
+
+Release 1.6 has the function of release 1.5 with five faults mended, and the rules above are 1.6's. Its ports,
+pins, pin order, budgets, record layout and registers are those of 1.5. Releases 1.0 to 1.5 keep the faults
+below and differ from the rules above as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule above
+     - Releases 1.0 to 1.5
+   * - A request that meets a core reset is acknowledged only after the core has performed it, or performed
+       again after the reset (Register port)
+     - with ``rst_core_n`` asserted in the last two ``clk_cfg`` cycles before ``cfg_ack`` would rise,
+       ``cfg_ack`` rises during the reset and the request is lost
+   * - The first request after both resets waits for the core's acknowledge (Register port)
+     - with ``rst_cfg_n`` released a few ns before ``rst_core_n``, the first request can be acknowledged after
+       4 or 5 ``clk_cfg`` cycles, a read returning 0 and a write not yet performed
+   * - ``DEADLINE`` counts the cycles exactly
+     - when the beat stamps' 12-bit clock wraps between a beat's arrival and its storing, the figure is wrong,
+       usually 0xFFFFF, and in 1.5 ``STATUS`` bit 10 is set
+   * - ``STATUS`` bit 4 is clear while a newer accepted arm waits
+     - bit 4 is set at the end of every construction, also with a newer arm pending
+   * - The close of a slot is one moment (Sample stream)
+     - the slot stays receiving (bit 0, timeout running, no hold-off) until its last words are written, beats
+       taken in between are dropped although an arm is pending, and a timeout in between sets bit 9 while the
+       last symbol numbers are kept

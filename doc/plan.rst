@@ -121,8 +121,9 @@ stream never hangs the block.
 Beats that no slot needs are dropped and counted by reason (idle, carrier not armed, symbol outside the
 PSCCH, subcarrier beyond the pool, and out of order), in the order that the interface specification gives. A
 106-PRB carrier sends 1,272 subcarriers, so the 72 beyond a 10-subchannel pool are counted as pool drops and
-never alias onto the next carrier's rows. A slot timeout also clears every carrier's last symbol number,
-because a stream that stopped inside the first PSCCH symbol would otherwise keep the next slot from opening.
+never alias onto the next carrier's rows. A slot closed by the timeout also clears every carrier's last symbol
+number, because a stream that stopped inside the first PSCCH symbol would otherwise keep the next slot from
+opening. A slot that its beats close keeps them.
 
 Channel and noise estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,11 +295,16 @@ Slot sequencing
 Software writes the carrier configuration, then arms a slot with its slot number and carrier mask. The arm
 captures the configuration into a pending set at once, so later writes affect only later arms. One slot is in
 flight at a time. When the block is idle the pending set moves to the working set, code construction runs and
-the slot starts receiving. The slot closes when every armed carrier has been written in full, or when the
-timeout register runs out, and it ends when its last record has been taken by the scheduler. An arm made while
-a slot is in flight waits. Beats are still accepted while the running slot receives, and are held off with
-``s_axis_tready`` only after that slot has closed and until the new one receives. A second arm while one is
-pending is ignored and flagged. Every armed carrier gives exactly S records per slot.
+the slot starts receiving. The slot closes as the interface specification defines it (Sample stream): when the
+intake evaluates the beat after which no armed carrier is open, or when it takes the timeout with a carrier
+still open. The intake tells the sequencer, and from that one moment the slot stops receiving (``STATUS`` bit 0
+falls), its timeout stops, bit 9 is set if the timeout closed it, and beats are held off if an arm is pending.
+The slot then waits until every armed carrier has been written in full and ends when its last record has been
+taken by the scheduler. An arm made while a slot is in flight waits. Beats are still accepted while the running
+slot receives, and are held off with ``s_axis_tready`` only after that slot has closed and until the new one
+receives. The few beats that the intake took behind the closing beat wait at its evaluation stage for the new
+slot, which decodes them again with its own configuration. A second arm while one is pending is ignored and
+flagged. Every armed carrier gives exactly S records per slot.
 
 Decoding order follows the order in which carriers are written in full, subchannels ascending, so the first
 carriers of a slot decode while the last are still arriving.
@@ -314,12 +320,19 @@ A reset of ``clk_core`` alone empties the front end, decoder and queue, drops ``
 ``sci_valid`` (tready by its own copy of the synchronized reset, so no beat is taken on the reset edge), returns
 the registers to their reset values and leaves a pending register request unacknowledged until the core is out
 of reset, when the core performs it once. The ``clk_cfg`` side has its own synchronizer of the core reset,
-which asserts at once and releases on ``clk_cfg``. Because that assertion is asynchronous to ``clk_cfg``, the
-acknowledge qualified by it is sampled by one flop and resolved by a second before it reaches ``cfg_ack`` or
-the handshake state, and the read data are captured on the synchronized acknowledge alone.
+which asserts at once and releases on ``clk_cfg``. Because that assertion is asynchronous to ``clk_cfg``, one
+flop samples it, and only that sample steers the acknowledge and the handshake. While the sample is high every
+stage behind the acknowledge synchronizer is cleared and no acknowledge is accepted, so an acknowledge of an
+access that the reset undid never reaches ``cfg_ack``. The request to the core stays raised, and the core, whose
+side of the handshake the reset clears, performs it once after its reset. An assertion in the last cycle before
+the acknowledge is accepted is sampled only on that edge, so ``cfg_ack`` can rise up to one ``clk_cfg`` cycle
+after it. The port then raises the request again at once and has the core perform it once more after the
+reset, without a second acknowledge, so a write still takes effect. The read data are captured when the
+synchronized acknowledge rises past the stage behind it.
 
-A reset of ``clk_cfg`` alone returns the handshake to idle. The ``clk_cfg`` side then waits for the core's
-acknowledge to fall before it takes a new request, so a stale acknowledge is never returned.
+A reset of ``clk_cfg`` alone returns the handshake to idle. The acknowledge synchronizer and the stages behind it
+restart at 1, and the port takes a new request only once the synchronizer itself shows the core's acknowledge
+low, so neither a stale acknowledge nor that reset value is ever returned.
 
 Throughput and deadline
 -----------------------
@@ -1352,7 +1365,9 @@ Release 1.5). Firmware reads ``STATUS`` once a slot but reads ``DEADLINE`` only 
 last SCI leaves more than 90,000 core cycles after its last PSCCH beat overruns the PSSCH buffer. The flag is
 sticky, so a late slot is seen at the next ``STATUS`` read. The fix is made on 1.4's final layout in the metal
 and via masks alone, from 1.4's spare cells. No cell is added, removed, moved or resized, and the base layers,
-pins, pin order, outline and grid are 1.4's. Releases 1.0 to 1.4 stay as released.
+pins, pin order, outline and grid are 1.4's. Releases 1.0 to 1.4 stay as released. The fixed layout was
+never released: release 1.6 (below) takes 1.5's function into a layout of its own, and the metal-only stage is
+no longer part of the build.
 
 The figures below name their run. R26 is the fix's layout stage, tried twice, R27 its recorded sign-off and
 R28 the release run (``runs/r26_eco2.rst``).
@@ -1572,3 +1587,102 @@ SS, runs through 1.4's read multiplexer to read data bit 10, and the worst hold,
 ``state`` into ``drain_previous``. With the fix the groups are no longer whole near the sequencer, and the
 worst functional cell lies 45.5 um from a whole free group, at (86.0, 2.3) um. A second fix there would take
 part-used groups or reach further.
+
+Release 1.6: faults at the register port, the sample stream and STATUS mended
+-----------------------------------------------------------------------------
+
+Release 1.6 is release 1.5's function with five faults mended, in a layout of its own from RTL with release
+1.4's settings and spare groups, in the 1.0 outline with the 1.0 pins, pin order and grid. Its limits are 1.5's,
+which are 1.4's. Releases 1.0 to 1.4 stay as released and keep the faults (``doc/interface.rst``, Release 1.6).
+The figures below name their run (``runs/r29_fixes.rst``).
+
+The change in RTL
+~~~~~~~~~~~~~~~~~
+
+``fixes/`` patches a copy of 1.5's sources, which are the released sources with the patches of ECO 1,
+``grade/1ghz/``, ``lowpower/`` and ``eco/eco2/`` applied in that order (``make fixes-src``, ``build/fixes/src/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``pscch_cfg_cdc``
+     - One flop samples the ``clk_cfg`` copy of the core reset (Resets). Its sample clears both acknowledge
+       stages and blocks the acknowledge, a request is taken only once the acknowledge synchronizer shows low,
+       and a request acknowledged in the reset's first ``clk_cfg`` cycle is performed once more after the
+       reset from a fourth port state, REPLAY, which gives no acknowledge
+   * - ``pscch_sequencer``
+     - ACTIVE ends at the intake's close, and a new state, WRITE, waits for every armed carrier to be written
+       before DRAIN. Bit 9 comes from the intake's timeout close. Each beat stamp keeps an 8-bit count of the
+       stamp clock's laps and an expired bit, so a beat's age is exact up to 0xFFFFF with a 12-bit subtraction
+   * - ``pscch_intake``
+     - The evaluation that leaves no armed carrier open, or the timeout taken with one open, closes the slot
+       and is sent to the sequencer. With a slot queued, a beat that reaches evaluation after the close waits
+       there, and stages 1 and 2 decode their beats again in the new slot's first cycle
+   * - ``pscch_regs``
+     - ``STATUS[4]`` is set only when no newer arm is pending
+
+The four testbench runs that cover these units (``reset_step``, ``arm_points``, ``end_of_slot`` and
+``deadline_missed``) each gained parts, started from both resets, so that the bench keeps its twelve runs. Run
+on 1.5's RTL they fail, and the other eight pass (``make fixes-bench-on-1.5``).
+
+Layout
+~~~~~~
+
+The layout runs from 1.6's own synthesis with release 1.4's settings and spare step (``flow/fixes/config.mk``).
+1.6's control units hold more cells than 1.4's, so at a quarter of the mean density nine fine squares qualified
+for a spare group where 1.4 had five, and the 72 groups took 2.05% of the functional cell area at placement,
+above the 2.0% budget. A fine group is therefore kept only where its square holds a third of the mean, which
+leaves two fine groups and 66 in all. The 25 um cover is met by the lattice.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Final layout (R31; 1.4 from R24)
+   * - Setup slack, SS
+     - at least 0
+     - +29.3 ps in ``func`` (1.4: +34.2 ps), +4.86 ns in ``shift``
+   * - Hold slack, SS and FF
+     - at least 0
+     - +18.13 ps at FF in both modes (1.4: +17.92 ps)
+   * - Power on the workload at TT
+     - at most 36.0 mW
+     - 30.58 mW (1.4: 30.44 mW)
+   * - Static drop, VDD and VSS
+     - at most 2.5% each
+     - 0.81% and 0.51%
+   * - Vt mix
+     - SLVT at most 28%, RVT at least 35%
+     - SLVT 2.1%, LVT 6.2%, RVT 91.7%, the spares counted
+   * - Spare groups, cells, area
+     - 1.0% to 2.0% of the functional cell area
+     - 66 groups, 1,518 cells, 183.8 um2: 1.88% at placement, 1.79% on the final layout
+   * - Cover
+     - every functional cell within 25 um
+     - 22.92 um at worst, on the west edge
+   * - Utilization, final layout
+     - functional part within 51.5% to 54.5%
+     - 54.51%, missed by 3.4 um2 of cells (open, ``runs/r29_fixes.rst``, R30)
+   * - Placed standard cells
+     - about 72,000
+     - 71,563, of them 1,518 spares
+   * - Deadline on the workload
+     - at most 90,000 cycles
+     - 57,408 cycles
+   * - Mutants, coverage
+     - at least 26 of 30 and 14 of 20; 90% of lines and branches
+     - 29 of 30 and 17 of 20; 98.3% of lines, 96.3% of branches
+
+The final layout's functional cells exceed 1.4's by 132.5 um2. 48.2 um2 of that is the mend's own logic, 79
+registers among it, and 69.9 um2 is hold buffers: the repair after global routing put in 1,846 against 1.4's
+1,066, behind a clock tree that the builder balanced with skew on purpose and that reaches the registers about
+75 ps later than 1.4's. A smaller hold margin and a tree without skew on purpose were tried and did not
+bring the area down (``runs/r29_fixes.rst``, R30).

@@ -315,6 +315,79 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,136, 10,143, 10,227, 10,324, 10,324
      - 68,866, 68,933, 70,737, 70,795, 70,795
 
+   * - R29
+     - c1bc1ed sources (1.6)
+     - the mend and its tests; ``make sources-fixes``: lock, design, bench, coverage and mutants pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R30
+     - tree on c1bc1ed, try 1 (1.4's settings)
+     - final layout; the spare check fails at placement (72 groups, 2.05%)
+     - +25.2
+     - 0
+     - +18.4
+     -
+     -
+     -
+     - 71,900
+   * - R30
+     - fd131a7, try 2 (fine spare sites at a third)
+     - final layout, kept; every project check passes but the final utilization window (54.51%)
+     - +25.1
+     - 0
+     - +19.4
+     -
+     -
+     - 10,451
+     - 71,563
+   * - R30
+     - tree on fd131a7, try 3a (hold margin 15 ps)
+     - final layout; utilization 54.54%
+     - +25.0
+     - 0
+     - +19.2
+     -
+     -
+     - 10,461
+     - 71,865
+   * - R30
+     - tree on fd131a7, try 3b (``-may_skew 0``)
+     - global route; the clock tree and hold repair equal try 2's, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R31
+     - fd131a7 layout, sources of c1bc1ed, views of 9bed105
+     - full sign-off of ``pscch_fixes``, recorded: PASS, 30 checks
+     - +29.3 (sign-off)
+     - 0
+     - +18.13 (sign-off)
+     - 0
+     - 0
+     - 10,451
+     - 71,563
+
+   * - R32
+     - 6955b2b, clean checkout
+     - 1.6's and 1.4's layouts rebuilt (1.6's final DEF equal to R31's), views, ``make fixes-checks`` (all but the
+       utilization window) and ``--release`` of ``pscch_fixes``: PASS, 30 checks
+     - +29.3 (sign-off)
+     - 0
+     - +18.13 (sign-off)
+     - 0
+     - 0
+     - 10,451
+     - 71,563
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
@@ -323,5 +396,7 @@ the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r0
 grade's synthesis and first layout) and ``r16_1ghz_grid.rst`` (R16, the grade's grid and sign-off, and the R17 release run) and ``r18_lowpower.rst`` (R18 to
 R22, release 1.3: the power breakdown, the memory gates, the memory clock step, closure and the release run) and
 ``r23_spares.rst`` (R23 to R25, release 1.4: the spare step, the final layout and the release run) and
-``r26_eco2.rst`` (R26 to R28, release 1.5: the fix's layout stage, its recorded sign-off and the release run).
+``r26_eco2.rst`` (R26 to R28, release 1.5: the fix's layout stage, its recorded sign-off and the release run) and
+``r29_fixes.rst`` (R29 to R32, release 1.6: the mend and its tests, the layout's tries, the recorded sign-off and
+the release run).
 Rows R14 to R16 are timed at 1,000 ps.

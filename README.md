@@ -6,8 +6,9 @@ channel from its own DMRS, combines the antennas, demaps and descrambles the QPS
 code with a CRC-aided list decoder (L = 4) and sends one 96-bit SCI format 1-A record per candidate to the
 PSSCH scheduler. It is one flat ASAP7 block with ten SRAM macros, clocked at 850 MHz, and from release 1.2 also
 at 1 GHz as a second speed grade in the same outline. Release 1.3 is the 850 MHz block with its power
-recovered, release 1.4 is 1.3 with spare cells for metal-only fixes, and release 1.5 is 1.4 with a
-deadline-missed flag made from those spares in metal alone.
+recovered, release 1.4 is 1.3 with spare cells for metal-only fixes, release 1.5 added a deadline-missed flag
+to 1.4 in metal alone, and release 1.6, the one delivered now, is 1.5's function with five faults mended, in a
+layout of its own.
 
 Release 1.1 adds the end-of-slot flag in bit 84 of the SCI record, so that the scheduler can tell from the
 record alone which one closes a slot. It was made as an ECO on the signed 1.0 layout: 67 cells beside the
@@ -37,13 +38,35 @@ are 1.3's, and only the layout changes (`flow/spares/`). The spare list for a fi
 [views/spares/pscch_spares.txt](views/spares/pscch_spares.txt).
 
 Release 1.5 adds `STATUS[10]`, deadline missed, a sticky bit that tells the firmware at its once-a-slot
-`STATUS` read that a slot's last SCI left more than 90,000 core cycles after its last PSCCH beat. It is made on
+`STATUS` read that a slot's last SCI left more than 90,000 core cycles after its last PSCCH beat. Its RTL patch
+in `eco/eco2/` is part of 1.6's sources, but its fixed layout was never released, and its metal-only layout
+stage, gate module, checks and views (`eco/eco2/`, `signoff/pscch_eco2.toml`, `views/eco2/`) are no longer part
+of the build: they run at commit 52a8ad5 (`make eco2`, `make eco2-checks`). That layout was made on
 1.4's final layout in the metal and via masks alone: 56 gates, two flops and a buffer of 1.4's spares in 10
 groups, wired on M2 to M7 and V1 to V6, with no cell added, removed, moved or resized and 1.4's base layers,
-pins, outline and grid. The RTL change is a patch in `eco/eco2/`, and the layout stage binds each gate of the
-fix's netlist to the nearest free spare of its master by query. The used spares are listed in
+pins, outline and grid. Its layout stage binds each gate of the fix's netlist to the nearest free spare of its
+master by query. The used spares are listed in
 [eco/eco2/used_spares.txt](eco/eco2/used_spares.txt) and in the hand-off spare list
 [views/eco2/pscch_spares.txt](views/eco2/pscch_spares.txt).
+
+Release 1.6 mends five faults of 1.0 to 1.5 at the register port, the sample stream and `STATUS`: a request
+that met a core reset could be acknowledged and lost, the first access after both resets could return 0,
+`DEADLINE` could read 0xFFFFF for a slot that was on time, `STATUS[4]` was set while a newer arm waited, and
+the close of a slot was not one moment, so beats were lost with an arm pending and a timeout could set bit 9
+without clearing the last symbol numbers (`doc/interface.rst`, Release 1.6). Its RTL patch is in `fixes/`, and
+its layout runs from its own synthesis with 1.4's settings and spare step (`flow/fixes/`), in the 1.0 outline
+with the 1.0 pins, pin order and grid, with 66 free spare groups listed in
+[views/fixes/pscch_spares.txt](views/fixes/pscch_spares.txt).
+
+![Routed layout of release 1.6 (R30)](doc/layout_1.6.png)
+
+| Fault (`doc/interface.rst`, Release 1.6) | 1.0 to 1.4, released | 1.5, not released | 1.6 |
+|---|---|---|---|
+| A request that meets a core reset is acknowledged during the reset and lost | carries it | carries it | mended |
+| The first access after both resets, `rst_cfg_n` released first, returns 0 | carries it | carries it | mended |
+| `DEADLINE` wrong when the stamp clock wraps | carries it (no bit 10) | carries it, and sets bit 10 | mended |
+| `STATUS[4]` set while a newer arm waits | carries it | carries it | mended |
+| The close of a slot: beats lost with an arm pending, bit 9 without clearing | carries it | carries it | mended |
 
 ![Spares used by release 1.5 (R26), between x = 50 and 135 um and y = 0 and 60 um, drawn 0.5 um larger than they are](doc/eco2_spares_1.5.png)
 
@@ -55,18 +78,27 @@ Pictures of the 1.1, 1.2, 1.4 and 1.5 layouts and of the ECO's cells are [doc/la
 [doc/layout_1.2.png](doc/layout_1.2.png), [doc/layout_1.4.png](doc/layout_1.4.png),
 [doc/layout_1.5.png](doc/layout_1.5.png) and [doc/eco1_cells.png](doc/eco1_cells.png).
 
-The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 to 1.5 at its end), the ports and
+The specification is [doc/plan.rst](doc/plan.rst) (ECO 1 and releases 1.2 to 1.6 at its end), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.5 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
+[doc/integration.rst](doc/integration.rst) (releases 1.1 to 1.6 at the end) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs
 are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 to 1.4 are signed off. Release 1.5 is not yet released:** it passed its recorded sign-off (R27)
-and, on a clean checkout of 5f79a3c, SIGNOFF PASS under `--release` for `pscch_eco2` (31 checks, lock and record
-compared), `pscch`, `pscch_eco1`, `pscch_spares` and `pscch_lowpower`, with the project's checks passing on all six layouts, but that run (R28,
-[runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)) did not
-sign off `pscch_1ghz` before the session's end, so the release run of all six is still to be made. The release
+**Releases 1.0 to 1.4 and release 1.6, the one delivered now, are signed off.**
+Release 1.6 gave SIGNOFF PASS with 30 checks in the record run of R31 on the layout of fd131a7's settings, the
+sources of c1bc1ed and the views of 9bed105 ([runs/r29_fixes.rst](runs/r29_fixes.rst),
+[signoff/r31_report_excerpt.txt](signoff/r31_report_excerpt.txt)), under 1.5's limits
+(`signoff/pscch_eco2.limits.toml`, the same as 1.4's), with the pins, pin order and outline frozen against 1.4's.
+Its release commit is 6955b2b: on a clean checkout of it, make rebuilt 1.6's and 1.4's layouts, 1.6's final DEF
+byte for byte R31's and its views equal to the committed ones, and `signoff run signoff/pscch_fixes.toml
+--release` gave SIGNOFF PASS with 30 checks and every recorded figure within its bound (R32,
+[signoff/r32_report_excerpt.txt](signoff/r32_report_excerpt.txt)); the lock, which needs the locked files beside
+the checkout, was compared by `signoff lock` on the working tree. One target of the plan stays open on it: the final layout's functional utilization is
+54.51% against the window's 54.5% (Open, below). Release 1.5 was never released. Its fixed layout passed its
+recorded sign-off (R27) and `--release` for `pscch_eco2` on a clean checkout of 5f79a3c (R28,
+[runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)),
+and 1.6 replaces it. The release
 commit of 1.0 to 1.4 is 8472827: on a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt the five layouts and gave SIGNOFF PASS for `pscch`, `pscch_eco1`,
 `pscch_1ghz`, `pscch_lowpower` and `pscch_spares`, with the lock compared and every recorded figure equal to
@@ -98,25 +130,27 @@ figures come from the record run of R27 on the layout built by c9e7841 with the 
 0893fb5 ([runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r27_report_excerpt.txt](signoff/r27_report_excerpt.txt)),
 SIGNOFF PASS with 30 checks.
 
-| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5 (R27) |
-|---|---|---|---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) |
-| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
-| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles, flag clear |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) |
-| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes | 1.4's chains, order and report; shift simulation passes |
-| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% |
-| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 |
-| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) | 1.4's cells |
-| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
-| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 | 1.4's 70,795, of them 59 spares now used |
-| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW | 30.4 mW |
-| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches |
-| Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group | 59 used in 10 groups, 1,505 free |
-| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | | | |
-| Metal-only fix (`doc/plan.rst`, Release 1.5) | no cell added, removed, moved or resized; nets rerouted <= 126; V7 to M9 as 1.4 | | | | | | 0, 0, 0, 0; 119 rerouted; V7 to M9 unchanged |
+Release 1.6 has 1.5's limits and no goals of its own. Its figures come from the record run of R31.
+
+| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5, not released (R27) | 1.6 (R31) |
+|---|---|---|---|---|---|---|---|---|
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` | +29.3 ps in `func`; +4.86 ns in `shift` |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) | +18.13 ps, both modes, at FF |
+| Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
+| Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles, flag clear | 57,408 cycles, flag clear |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) | 1.0's die, pins and pin order (frozen check against 1.4); starts at 52.09%; final 54.51% functional, above the plan's 54.5% (open), 55.05% with the spares |
+| Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes | 1.4's chains, order and report; shift simulation passes | 16 chains of 752 and 753 flops, 132 of them spare, shift simulation passes |
+| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% | VDD 0.81%, VSS 0.51%, 1.0's grid |
+| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 | SLVT 2.1%, LVT 6.2%, RVT 91.7%, spares counted |
+| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) | 1.4's cells | 31.08 uW (50.13 uW before recovery) |
+| DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
+| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 | 1.4's 70,795, of them 59 spares now used | 71,563 with 1,518 spares, cell area 10,451 um2 |
+| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW | 30.4 mW | 30.6 mW |
+| Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 98.3% lines, 96.3% branches |
+| Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group | 59 used in 10 groups, 1,505 free | 66 groups, 183.8 um2 (1.79%); worst cell 22.92 um from a group |
+| ECO bounds (`doc/plan.rst`, ECO 1) | cells added <= 76, none removed, moved or resized, nets rerouted <= 120 | | 67 added, 0, 0, 0, 110 rerouted | | | | |  |
+| Metal-only fix (`doc/plan.rst`, Release 1.5) | no cell added, removed, moved or resized; nets rerouted <= 126; V7 to M9 as 1.4 | | | | | | 0, 0, 0, 0; 119 rerouted; V7 to M9 unchanged |  |
 
 Power and IR include the specification's macro powers on top of the macros' abstract-view power, so they are
 conservative estimates, and every figure that touches the SRAM macros rests on their typical-only abstract
@@ -142,20 +176,33 @@ spares apart, views with the spare list, integration notes and the recorded sign
 in `eco/eco2/`, the model's flag and its tests, the testbench run `deadline_missed`, the gate module on the spare
 masters, the metal-only layout stage with its binding by query, the spare check with the used list and its two
 faults, views with the used spares named, and the recorded sign-off of `pscch_eco2` with its frozen goals met.
+For 1.6: the mend of the five faults in `fixes/` and of the beat stamps that the mend's held beats needed,
+the interface, plan and integration notes stating the block's behaviour after it (the close of a slot, the
+register port at each reset, `STATUS`, `DEADLINE`, `TIMEOUT`, the drop counters), review rows R5 and R18 and F1 to
+F3, the testbench's new parts, which fail on 1.5's RTL (`make fixes-bench-on-1.5`), the layout with 1.4's
+settings and spare step, views, the project's checks but one, the recorded sign-off of `pscch_fixes` and its
+release run.
 
-The project's own checks passed on all six layouts: the floorplan and scan-chain check (on the placed 1.0
-design, on the final 1.1 DEF and on the placed and final 1.2, 1.3 and 1.4 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
+The project's own checks passed on the 1.0 to 1.5 layouts, and on 1.6's all but one: the floorplan and
+scan-chain check (on the placed 1.0 design, on the final 1.1 DEF and on the placed and final 1.2, 1.3, 1.4 and
+1.6 DEFs, where 1.6's final DEF misses the utilization window), the routing-layer check with the M7 reservation, the four-state reset check, the
 scan shift simulation through all 16 chains, the port-register clock report, the Vt mix, the abstract and
 timing-model checks, the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
-`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`, `make eco2-checks`), for 1.4 the spare check on the placed and final layout,
+`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`, `make eco2-checks`,
+`make fixes-checks`), for 1.4 and 1.6 the spare check on the placed and final layout,
 for 1.5 the spare check with the fix's list of used spares, that list's two faults and the timing of the fix's paths,
 for 1.3 the clock at every memory
 pin and the timing at the memory inputs and the new gate enables against 1.0's (`make memory-clocks`), and for 1.2 the timing of every path from `sci_ready` with no queue
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
 `sci_ready`: `make sci-ready-fault`).
 
-Open: none of the specification's targets. Release 1.5's release run of all six configurations on one clean
-checkout (R28 signed off five of them, all but `pscch_1ghz`). What the sign-off leaves out, and says so in its report: its DRC
+Open: the final utilization window of 1.6, 54.51% functional against the plan's 51.5% to 54.5%
+(`doc/plan.rst`, Release 1.6), which `make fixes-checks` fails on as its last step. The mend adds 48.2 um2 of
+logic, and the repair after global routing puts in 849 more hold buffers than for 1.4 behind a clock tree that
+the builder balanced with skew on purpose. Two tries after the miss was found (R30: a smaller hold margin, a tree
+without skew on purpose) did not bring the area down, so it stays 3.4 um2 of cells over. A third, the tree
+builder's own hint of a skew limit of about 64 ps (CTS-0911, `runs/r29_fixes.rst`), is untried, since any new
+layout needs a sign-off and release run of its own. What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
 pins with no device extracted, SS and FF are extracted with one set of RC rules, and the SRAMs' timing and
 power come from typical, abstract views.
@@ -189,7 +236,15 @@ fixed netlist needs the two used spare flops named as the registers they impleme
 ran out of budget. Two scan outputs' clock-to-output grow by up to 42.1 ps at SS, because the fix reads the last
 flop of their chains. The spare check does not hold a used gate's output to a load. `STATUS[10]` reads 0 on 1.0
 to 1.4 after a miss too, so firmware must know the release from the chip's revision (`doc/integration.rst`,
-Release 1.5).
+Release 1.5). In 1.6 a request acknowledged in the first `clk_cfg` cycle of a core reset is performed again
+after the reset, and a read so acknowledged returns the value from before it; a `clk_cfg` reset before that
+repeat drops it. Up to four beats taken behind a slot's closing beat are kept for a queued slot and counted
+there, and the drop counters can lag a beat by several hundred cycles (`doc/interface.rst`). The beat stamps'
+lap counts make `DEADLINE` exact up to 0xFFFFF, shown by `deadline_held` at one point of the top boundary only.
+The mutants drawn by sign-off fall outside the mended logic, whose tests are the testbench's new parts.
+`s_axis_tready`'s clock-to-output in 1.6's models is up to 289 ps longer than 1.4's at SS, since it now leaves
+from the sequencer's hold-off register, and it meets its budget (`doc/integration.rst`, Release 1.6). The
+testbench's check that `s_axis_tready` is low in a core reset skips the one edge on which `rst_core_n` falls.
 
 ## Building and testing
 
@@ -198,23 +253,31 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL of 1.0 and 1.3 and runs the model tests, then runs the sign-off checks of the sources (lock,
-design, bench, coverage, mutants) of 1.0, the 1.1 copy, the 1.2 copy and the 1.3 copy, beside synthesis,
+design, bench, coverage, mutants) of 1.0, the 1.1 copy, the 1.2 copy, the 1.3 copy and the 1.6 copy, the
+release delivered now (`make sources-fixes`), beside synthesis,
 placement, the placed-design and floorplan checks, the equivalence proof of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift simulation of 1.0, the 1 GHz grade and 1.3 (about 9
 minutes on 15 cores), and last the faults of 1.3's own scripts: the power report by part on a stand-in run and
 three bad copies of it (`make power-report-faults`), and the memory clock step on 1.0's placed layout, whose
-memory pins have no gate, where it must stop (`make memory-gate-fault`). After them it runs 1.4's flow through
+memory pins have no gate, where it must stop (`make memory-gate-fault`), and 1.6's testbench on 1.5's RTL, where
+the four runs that hold the tests of the mended faults must fail and the other eight pass
+(`make fixes-bench-on-1.5`). After them it runs 1.4's flow through
 detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and
 the scan shift simulation on the placed design, and the faults of the spare check and of the floorplan check
-(`make spares-ci-flow`, `make spares-faults`). Sign-off's lock check needs the locked files beside the project and is not applicable in
+(`make spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 1,266 s
+(9bed105) and 1,387 s (6955b2b), each with a sign-off running beside it on the same 15 cores, against the
+20-minute aim (R32). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
 `grade-leakage` and so on, in `build/1ghz/`), `make lowpower-STAGE` any stage of 1.3 (in `build/lowpower/`),
-`make spares-STAGE` any layout stage of 1.4 (in `build/spares/`), `make views` the hand-off views of all five,
-`make eco1-checks`, `make grade-checks`, `make lowpower-checks` and `make spares-checks` the project's checks of
-the 1.1 to 1.4 layouts, and `make signoff` all five layouts and their whole sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every stage keys on the
-content of its inputs, so a rebuild redoes only what changed.
+`make spares-STAGE` any layout stage of 1.4 (in `build/spares/`), `make fixes-STAGE` any stage of 1.6 (after
+`make fixes-src`, in `build/fixes/`), `make views` the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4 and 1.6,
+`make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks` and `make fixes-checks` the
+project's checks of the 1.1 to 1.4 and 1.6 layouts, and `make signoff` those six layouts and their whole
+sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every
+stage keys on the content of its inputs, so a rebuild redoes only what changed. Release 1.5's metal-only stage
+is not part of the build; it runs at commit 52a8ad5.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Verilator, OpenROAD and KLayout, Python 3 with the packages in `model/requirements.txt`, and
@@ -226,15 +289,16 @@ which step, are in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog, one module per file; ROMs generated by `model/gen_roms.py` |
 | `sim/` | Simulation models of the SRAM macros and the clock-gate cell |
 | `lowpower/` | Release 1.3's RTL and design patches, applied after ECO 1's and the grade's, and its ICGx4 model; release 1.4 uses them unchanged |
+| `fixes/` | Release 1.6's RTL, testbench and bench patches, applied after 1.5's |
 | `tb/` | Top-level testbench |
 | `tests/` | Vectors (`cases/`), unit benches, model tests, reset and scan checks, planted faults |
 | `model/` | Reference model, ROM and vector generators |
 | `constraints/` | SDC by mode; the 1 GHz grade's in `constraints/1ghz/` |
-| `flow/` | Layout configuration and stage scripts; the grade's settings and grid in `flow/1ghz/`, 1.3's settings and memory clock step in `flow/lowpower/`, 1.4's spare step in `flow/spares/` |
+| `flow/` | Layout configuration and stage scripts; the grade's settings and grid in `flow/1ghz/`, 1.3's settings and memory clock step in `flow/lowpower/`, 1.4's spare step in `flow/spares/`, 1.6's settings in `flow/fixes/` |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | Sign-off configuration, locked limits, open items and report excerpts |
-| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), of 1.1 in `views/eco1/`, of 1.2 in `views/1ghz/`, of 1.3 in `views/lowpower/` and of 1.4 in `views/spares/` with the spare list |
-| `eco/` | ECO 1: the RTL, testbench and vector patches, the gate module and the layout script |
+| `views/` | Hand-off text views of release 1.0 (LEF, timing models, pin order, scan and Vt reports), of 1.1 in `views/eco1/`, of 1.2 in `views/1ghz/`, of 1.3 in `views/lowpower/`, of 1.4 in `views/spares/` and of 1.6 in `views/fixes/` with the spare lists, and of the unreleased 1.5 layout in `views/eco2/` |
+| `eco/` | ECO 1 (`eco/eco1/`) and release 1.5 (`eco/eco2/`): the RTL, testbench and vector patches, the gate modules and the layout scripts |
 | `grade/` | The 1 GHz grade's RTL and design patches, applied after ECO 1's |
 | `tools/` | Tool command lines and notes |
 | `doc/`, `runs/` | Documents and run records |
