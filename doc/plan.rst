@@ -1683,6 +1683,6 @@ Results
 
 The final layout's functional cells exceed 1.4's by 132.5 um2. 48.2 um2 of that is the mend's own logic, 79
 registers among it, and 69.9 um2 is hold buffers: the repair after global routing put in 1,846 against 1.4's
-1,066, behind a clock tree that the builder balanced with skew on purpose and that reaches the registers about
-75 ps later than 1.4's. A smaller hold margin and a tree without skew on purpose were tried and did not
-bring the area down (``runs/r29_fixes.rst``, R30).
+1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's. A smaller hold margin, a
+tree without skew on purpose and a wider skew limit were tried and did not bring the area down
+(``runs/r29_fixes.rst``, R30).

@@ -365,6 +365,16 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      -
      -
      -
+   * - R30
+     - tree on 076a7a3, try 3c (``-max_skew 64``)
+     - global route; no skew on purpose, but the clock tree and hold repair equal try 2's, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - R31
      - fd131a7 layout, sources of c1bc1ed, views of 9bed105
      - full sign-off of ``pscch_fixes``, recorded: PASS, 30 checks

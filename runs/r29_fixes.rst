@@ -3,7 +3,7 @@ R29 to R32: release 1.6, faults mended
 
 Release 1.6 is release 1.5's function with five faults at the register port, the sample stream and ``STATUS``
 mended (``doc/plan.rst``, Release 1.6), laid out from RTL with release 1.4's settings and spare groups. R29 is
-the mend and its tests, R30 the layout, tried three times, R31 the recorded sign-off and R32 the release run. Every layout run here
+the mend and its tests, R30 the layout and its tries, R31 the recorded sign-off and R32 the release run. Every layout run here
 took 5 to 6 minutes from synthesis to GDS on four threads.
 
 R29: the mend and its tests
@@ -72,8 +72,8 @@ On 1.6's sources sign-off's function checks (``make sources-fixes``) pass: all t
 of 1.3 and 1.4 (``doc/design_review.rst``, R21), and none of the drawn mutants falls in the mended logic. The
 workload's deadline figure stays 57,408 cycles.
 
-R30: the layout, three tries
-----------------------------
+R30: the layout and its tries
+-----------------------------
 
 Each try ran ``make fixes-leakage`` on 1.6's sources: synthesis, the floorplan in the 1.0 outline, global
 placement with the spare step and scan stitching, placement, clock tree, routing, the timing ECO and leakage
@@ -107,6 +107,10 @@ with the macros (11,918 registers), where 1.3's sources, which 1.4 is built from
      - as 2, clock tree with ``-may_skew 0``
      - as 2
      - the same tree and the same hold repair as try 2 (stopped after routing)
+   * - 3c
+     - as 2, clock tree with ``-max_skew 64``, the limit that the builder's message names
+     - as 2
+     - no skew on purpose, but the same tree and the same hold repair as try 2 (stopped after routing)
 
 The area that puts the final layout over 54.5% is 3.4 um2. Against 1.4's final layout, 1.6's functional cells
 grow by 132.5 um2: 36.3 um2 of registers and 11.9 um2 of other synthesized logic, 69.9 um2 of hold buffers
@@ -124,8 +128,11 @@ clock at 291.1 to 309.2 ps at CTS against 216.0 to 228.5 ps:
    1.4  [INFO CTS-0901]  Latency 216.0 - 228.5 ps, skew 12.5 ps, largest slew at a register 40.0 ps
 
 A smaller hold margin (3a) moved buffers from the repair after the clock tree to the repair after routing and
-added area, and forbidding skew on purpose (3b) left the tree unchanged. The builder's own message suggests a
-skew limit of about 64 ps, which was not tried: a new layout would need a sign-off and release run of its own. The final layout keeps try 2's
+added area. Forbidding skew on purpose (3b) left the tree unchanged, and with the 64 ps limit that the builder's
+message names (3c) it found nothing to gain by skew on purpose (``a trial repair found nothing to gain by skew
+on purpose within 11 ps``) and still built the same tree, 291.1 to 309.2 ps, with the same 3,883 and 1,846 hold
+buffers. The later tree therefore does not come from skew on purpose, and what makes it later than 1.4's, and
+the hold repair larger, was not traced further. The final layout keeps try 2's
 settings, and the utilization window stays open with its figure and cause (README, Open). Every other check of
 ``make fixes-checks`` passes on it: the spare check on the placed and final layout (66 groups, 1.79%, cover
 22.92 um at worst), the floorplan and scan targets, the Vt mix (SLVT 2.1%, RVT 91.7%), the routing layers and M7

@@ -198,11 +198,10 @@ clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queu
 
 Open: the final utilization window of 1.6, 54.51% functional against the plan's 51.5% to 54.5%
 (`doc/plan.rst`, Release 1.6), which `make fixes-checks` fails on as its last step. The mend adds 48.2 um2 of
-logic, and the repair after global routing puts in 849 more hold buffers than for 1.4 behind a clock tree that
-the builder balanced with skew on purpose. Two tries after the miss was found (R30: a smaller hold margin, a tree
-without skew on purpose) did not bring the area down, so it stays 3.4 um2 of cells over. A third, the tree
-builder's own hint of a skew limit of about 64 ps (CTS-0911, `runs/r29_fixes.rst`), is untried, since any new
-layout needs a sign-off and release run of its own. What the sign-off leaves out, and says so in its report: its DRC
+logic, and the hold repair puts in 849 more buffers than for 1.4, most of them after global routing, behind a
+clock tree that reaches the registers about 75 ps later than 1.4's. Three tries after the miss was found (R30: a
+smaller hold margin, a tree without skew on purpose, and the 64 ps skew limit that the tree builder names) did
+not bring the area down, so it stays 3.4 um2 of cells over, and why 1.6's tree comes later was not traced. What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
 pins with no device extracted, SS and FF are extracted with one set of RC rules, and the SRAMs' timing and
 power come from typical, abstract views.
