@@ -197,4 +197,5 @@ the abstract and timing-model checks of the views passed (``make fixes-views-che
 ``make fixes-bench-on-1.5`` failed the four runs and passed the eight as above.
 
 CI (``.ci/run``, with an empty ``HOME``) passed on clean checkouts of 9bed105 and 6955b2b in 1,266 s and 1,387 s,
-each with a sign-off running beside it on the same machine.
+each with a sign-off running beside it on the same machine, and of 076a7a3 in 1,111 s, with a layout run beside
+it for its first minutes.

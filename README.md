@@ -263,9 +263,9 @@ the four runs that hold the tests of the mended faults must fail and the other e
 (`make fixes-bench-on-1.5`). After them it runs 1.4's flow through
 detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and
 the scan shift simulation on the placed design, and the faults of the spare check and of the floorplan check
-(`make spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 1,266 s
-(9bed105) and 1,387 s (6955b2b), each with a sign-off running beside it on the same 15 cores, against the
-20-minute aim (R32). Sign-off's lock check needs the locked files beside the project and is not applicable in
+(`make spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 1,111 s
+(076a7a3, with a layout run beside it for its first minutes), and in 1,266 s (9bed105) and 1,387 s (6955b2b)
+with a sign-off running beside it on the same 15 cores, against the 20-minute aim (R32). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
