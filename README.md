@@ -94,7 +94,8 @@ Its release commit is 6955b2b: on a clean checkout of it, make rebuilt 1.6's and
 byte for byte R31's and its views equal to the committed ones, and `signoff run signoff/pscch_fixes.toml
 --release` gave SIGNOFF PASS with 30 checks and every recorded figure within its bound (R32,
 [signoff/r32_report_excerpt.txt](signoff/r32_report_excerpt.txt)); the lock, which needs the locked files beside
-the checkout, was compared by `signoff lock` on the working tree. One target of the plan stays open on it: the final layout's functional utilization is
+the checkout, was compared by `signoff lock` on the working tree. The commits after 6955b2b change documents and
+run records only. One target of the plan stays open on it: the final layout's functional utilization is
 54.51% against the window's 54.5% (Open, below). Release 1.5 was never released. Its fixed layout passed its
 recorded sign-off (R27) and `--release` for `pscch_eco2` on a clean checkout of 5f79a3c (R28,
 [runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)),
