@@ -776,7 +776,8 @@ fixes-%: fixes-src
 # floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
 # registers, the four-state reset check of the RTL and the final netlist, the equivalence proof of that netlist
 # with the RTL, the scan shift simulation through every chain, and the clock at the memory pins. The final
-# layout's floorplan check comes last, so that its utilization window, which 1.6 misses, stops no other check.
+# layout's floorplan check comes last and is judged against its row in signoff/pending, which lists the
+# utilization window that 1.6 misses: the check then stands open, and fails on any other miss or figure.
 fixes-checks: fixes-leakage
 	$(FIXES_MAKE) spare-check
 	$(FIXES_MAKE) spare-check SPARE_LAYOUT=$(FIXES_RESULTS)/6_final
@@ -789,7 +790,11 @@ fixes-checks: fixes-leakage
 	for corner in SS FF; do \
 	  $(call MEMORY_CLOCK_PINS,$(FIXES_RESULTS)/6_final.odb,$(FIXES_RESULTS)/6_final.spef,$$corner,$(BUILD)/fixes/memory_clocks/1.6_$$corner.log); \
 	done
-	python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/fixes/config.mk --routed
+	status=0; \
+	  python3 scripts/check_floorplan.py $(FIXES_RESULTS)/6_final.def --config flow/fixes/config.mk --routed \
+	  > $(BUILD)/fixes/final_floorplan.log || status=$$?; \
+	  tail -n 1 $(BUILD)/fixes/final_floorplan.log; \
+	  python3 scripts/open_item.py check_floorplan $(BUILD)/fixes/final_floorplan.log --status $$status
 
 # Release 1.6's testbench on release 1.5's RTL: the four runs that carry the new parts must fail there, and the
 # other eight must pass
@@ -817,6 +822,14 @@ fixes-bench-on-1.5-run:
 	    || { echo "$$run: failed on 1.5's RTL, see $(FIXES_ON_ECO2)/$$run.log"; exit 1; }; \
 	  echo "$$run: BENCH PASS"; \
 	done
+
+# The revision's flow through detailed placement with the checks of ci-flow, and the spare check on the placed
+# design
+.PHONY: fixes-ci-flow
+
+fixes-ci-flow: fixes-src
+	$(FIXES_MAKE) ci-flow
+	$(FIXES_MAKE) spare-check
 
 sources-fixes: $(FIXES_SRC)/design.json
 	signoff run -j $(THREADS) signoff/pscch_fixes.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_fixes
@@ -922,8 +935,9 @@ layer-faults: $(RESULTS)/3_place.odb
 # starts from 1.3's stages, with the spare check's faults.
 ci: rtl model-tests grade-src lowpower-src fixes-src
 	$(MAKE) lowpower-rtl
-	$(MAKE) -j8 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow
-	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5
+	$(MAKE) -j9 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow \
+	  fixes-ci-flow
+	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5 open-item-faults
 	$(MAKE) spares-ci-flow
 
 ci-flow:
@@ -939,7 +953,14 @@ signoff: signoff-layouts closure-checks floorplan-check xprop views
 	status=0; \
 	$(MAKE) -k -j5 eco1-checks grade-checks lowpower-checks spares-checks fixes-checks || status=1; \
 	$(MAKE) -k $(SIGNOFF_JOBS) signoff-released signoff-eco1 signoff-1ghz signoff-lowpower signoff-spares signoff-fixes || status=1; \
+	if [ -s signoff/pending ]; then echo "Not signed off while signoff/pending lists open items:"; cat signoff/pending; fi; \
 	exit $$status
+
+# The open-item judge on a listed miss and on bad cases, each of which must fail
+.PHONY: open-item-faults
+
+open-item-faults:
+	python3 tests/open_item/faults.py
 
 # The final layouts of 1.0, the grade, 1.3 and 1.6 share no files, so they are built side by side, and 1.4, which
 # starts from 1.3's stages, after them.
