@@ -831,6 +831,32 @@ fixes-ci-flow: fixes-src
 	$(FIXES_MAKE) ci-flow
 	$(FIXES_MAKE) spare-check
 
+# Release 1.6's wait from taking a sample beat to counting it as dropped: every case within the interface's
+# bound, and case D caught by a bound one lower
+DROP_WAIT := $(BUILD)/fixes/drop_wait
+DROP_WAIT_BOUND := 2569
+DROP_WAIT_CASES := A B T D E P Q F:+timeout=27
+.PHONY: drop-wait drop-wait-run
+
+drop-wait: $(FIXES_SRC)/design.json
+	$(MAKE) --no-print-directory drop-wait-run BENCH_FILES=tests/drop_wait/drop_wait_tb.sv BENCH_TOP=drop_wait_tb \
+	  MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FIXES_SRC)/design.json"))["files"]))')"
+
+drop-wait-run:
+	rm -rf $(DROP_WAIT)
+	mkdir -p $(DROP_WAIT)
+	for entry in $(DROP_WAIT_CASES); do \
+	  name=$${entry%%:*}; extra=$$([ "$$entry" = "$$name" ] || echo "$${entry#*:}"); \
+	  $(call SIMULATE,$(DROP_WAIT)/$$name.log,+case=$$name +bound=$(DROP_WAIT_BOUND) $$extra) \
+	    && grep -m 1 '^DROP WAIT PASS' $(DROP_WAIT)/$$name.log \
+	    || { echo "case $$name: not within $(DROP_WAIT_BOUND) cycles, see $(DROP_WAIT)/$$name.log"; exit 1; }; \
+	done
+	if $(call SIMULATE,$(DROP_WAIT)/D_one_lower.log,+case=D +bound=$$(($(DROP_WAIT_BOUND) - 1))); then \
+	  echo "case D passed a bound one lower"; exit 1; \
+	fi
+	grep -m 1 '^DROP WAIT FAIL.*over the bound' $(DROP_WAIT)/D_one_lower.log | sed 's/^/bound one lower: /'
+
 sources-fixes: $(FIXES_SRC)/design.json
 	signoff run -j $(THREADS) signoff/pscch_fixes.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_fixes
 
@@ -930,14 +956,15 @@ layer-faults: $(RESULTS)/3_place.odb
 	@echo "every bad layout was caught"
 
 # Continuous integration: the sources' sign-off checks of 1.0, 1.1, the 1 GHz grade, release 1.3 and release 1.6
-# beside the flows of 1.0, the grade and 1.3 through global placement and their checks, which share no files, so
-# the eight run at once. Then 1.3's own faults and 1.6's testbench on 1.5's RTL, and last release 1.4, which
-# starts from 1.3's stages, with the spare check's faults.
+# beside the flows of 1.0, the grade, 1.3 and 1.6 through global placement and their checks, which share no
+# files, so the nine run at once. Then 1.3's own faults, 1.6's testbench on 1.5's RTL, the open-item judge's
+# faults and the drop counters' wait, and last release 1.4, which starts from 1.3's stages, with the spare
+# check's faults.
 ci: rtl model-tests grade-src lowpower-src fixes-src
 	$(MAKE) lowpower-rtl
 	$(MAKE) -j9 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow \
 	  fixes-ci-flow
-	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5 open-item-faults
+	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5 open-item-faults drop-wait
 	$(MAKE) spares-ci-flow
 
 ci-flow:
