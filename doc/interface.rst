@@ -137,20 +137,22 @@ high. The FFT sends one carrier symbol at a time with increasing subcarriers, an
 six cycles on average, bursts at one per cycle). ``s_axis_tlast`` marks the last beat of a carrier symbol, but
 the block does not need it: a beat of another carrier or symbol closes the current carrier symbol as well.
 
-Dropped beats cost the block nothing beyond the cycle that takes them, so beats dropped in place of idle
-cycles leave the time at which records leave unchanged.
+A dropped beat that closes no carrier symbol and ends no carrier costs the block nothing beyond the cycle that
+takes it, so such beats in place of idle cycles leave the time at which records leave unchanged. A dropped beat
+that closes the current carrier symbol or ends its carrier starts the same work as a stored one (the four steps
+below).
 
-A slot closes in the cycle in which the block evaluates the beat that leaves none of its armed carriers open,
-or in which it takes the timeout with a carrier still open. A beat is evaluated at least three cycles after it is
+A slot closes in the cycle in which the block evaluates the beat that leaves every armed carrier done, or in
+which it takes the timeout with an armed carrier not yet done. A beat is evaluated at least three cycles after it is
 taken, and later while the block fills the words of missing PRBs.
 
-``s_axis_tready`` is low while the core is in reset, while the PRB buffers are full, while the block fills
-the words of missing PRBs, while code construction runs, and, when an arm is pending, from the second cycle
-after the close of a slot until the next slot receives. Otherwise it is high, and beats that no slot needs are
-taken and dropped. Up to four beats can be taken behind the beat that closes a slot before ``s_axis_tready``
+``s_axis_tready`` is low while the core is in reset, while the PRB buffers are full, in the cycle after each word
+that the block fills for a missing PRB, while code construction runs, and, when an arm is pending, from the second
+cycle after the close of a slot until the next slot receives. Otherwise it is high, and beats that no slot needs
+are taken and dropped. Up to four beats can be taken behind the beat that closes a slot before ``s_axis_tready``
 falls. With an arm pending they are kept, and the next slot handles them as its first beats with its own
-configuration. Without one they are dropped like any beat that no slot needs, and an arm written later keeps
-only those of them not yet evaluated. A slot closed by the timeout takes no beat after its close.
+configuration. Without one they are dropped like any beat that no slot needs, and an arm written later keeps only
+those of them not yet evaluated. With an arm pending, a slot closed by the timeout takes no beat after its close.
 
 ``s_axis_tready`` falls asynchronously when ``rst_core_n`` asserts, at any point of the ``clk_core`` cycle
 (Resets in the integration notes).
@@ -190,10 +192,15 @@ also when the beat itself was dropped.
      - Otherwise
      - stored
 
-A dropped beat is counted one cycle after it is evaluated. A beat taken while the block fills the words of
-missing PRBs or ends a carrier waits for that work, up to several hundred cycles, so up to four beats can be
-taken but not yet counted, and a clear or read in between does not see them. A beat kept for the next slot is
-counted when that slot evaluates it.
+A dropped beat is counted one cycle after it is evaluated. A beat taken while the block fills the words of missing
+PRBs or ends a carrier waits for that work, so up to four beats can be taken but not yet counted, and a clear or
+read in between does not see them. A dropped beat that is not kept for the next slot is counted at most 2,569
+``clk_core`` cycles after it is taken. The longest wait comes when beats end all four carriers, of ten subchannels
+and three symbols each, right behind a complete PRB. The block then waits up to 125 cycles for that PRB's channel
+estimate, and takes 1,200 steps of two cycles (the remaining 1,196 words and the four reports) and 11 loads of the
+Gold sequence of four cycles. A timeout that fills all those words with no complete PRB ahead gives 2,454 cycles.
+A beat kept for the next slot is counted when that slot evaluates it. A write that clears a counter in the cycle
+in which a beat is counted loses that count.
 
 Every evaluated beat of carrier c, dropped or stored, updates that carrier's last symbol number, which only a
 core reset or a slot closed by the timeout clears. After an arm, a carrier opens on a beat whose symbol is at most
@@ -352,9 +359,10 @@ copies them, and a slot always uses the copy of its own arm.
    * - 0x000C
      - ``TIMEOUT``
      - RW
-     - [23:0] slot timeout in ``clk_core`` cycles, counted from the slot's first receiving cycle (the first
-       cycle with ``s_axis_tready`` high after construction). A beat taken up to TIMEOUT + 1 cycles later is
-       still the slot's. Not copied by an arm: the receiving slot compares its count with the current value,
+     - [23:0] slot timeout in ``clk_core`` cycles, counted from the slot's first receiving cycle, the first
+       cycle after construction. ``s_axis_tready`` rises in that cycle, or up to two cycles later while beats
+       kept from the previous slot fill the input. A beat taken up to TIMEOUT + 1 cycles later is still the
+       slot's. Not copied by an arm: the receiving slot compares its count with the current value,
        so a value at or below the count closes it at once (200000)
    * - 0x0010
      - ``LLR_GAIN``
