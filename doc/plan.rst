@@ -1670,7 +1670,7 @@ Results
      - 22.92 um at worst, on the west edge
    * - Utilization, final layout
      - functional part within 51.5% to 54.5%
-     - 54.51%, missed by 3.4 um2 of cells (open, ``runs/r29_fixes.rst``, R30)
+     - 54.51%, missed by 3.4 um2 of cells, so 1.6 is not signed off (open item ``check_floorplan``)
    * - Placed standard cells
      - about 72,000
      - 71,563, of them 1,518 spares
@@ -1683,6 +1683,5 @@ Results
 
 The final layout's functional cells exceed 1.4's by 132.5 um2. 48.2 um2 of that is the mend's own logic, 79
 registers among it, and 69.9 um2 is hold buffers: the repair after global routing put in 1,846 against 1.4's
-1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's. A smaller hold margin, a
-tree without skew on purpose and a wider skew limit were tried and did not bring the area down
-(``runs/r29_fixes.rst``, R30).
+1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's, for a reason not yet traced.
+The tries at the window are recorded in ``runs/r29_fixes.rst`` (R30).

@@ -397,6 +397,28 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 0
      - 10,451
      - 71,563
+   * - R33
+     - 29156a5, clean checkout and build
+     - ``make ci`` with 1.6's flow through placement (``make fixes-ci-flow``): passed in 1,167 s; early
+       sign-off of ``pscch_fixes`` PARTIAL with 5 passed, placed netlist EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R34
+     - 1.6's RTL, ``tests/drop_wait/``
+     - simulation: a dropped beat counted at most 2,569 cycles after it is taken, in eight cases
+       (``runs/r33_ci_open_item.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
@@ -408,5 +430,6 @@ R22, release 1.3: the power breakdown, the memory gates, the memory clock step, 
 ``r23_spares.rst`` (R23 to R25, release 1.4: the spare step, the final layout and the release run) and
 ``r26_eco2.rst`` (R26 to R28, release 1.5: the fix's layout stage, its recorded sign-off and the release run) and
 ``r29_fixes.rst`` (R29 to R32, release 1.6: the mend and its tests, the layout's tries, the recorded sign-off and
-the release run).
+the release run) and ``r33_ci_open_item.rst`` (R33 and R34: 1.6's flow in CI, its open item, and the wait from
+taking a sample beat to counting it as dropped).
 Rows R14 to R16 are timed at 1,000 ps.

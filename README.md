@@ -85,7 +85,9 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 to 1.4 and release 1.6, the one delivered now, are signed off.**
+**Releases 1.0 to 1.4 are signed off. Release 1.6, the one delivered now, is not signed off: its final layout's
+functional utilization is 54.51% against the plan's 51.5% to 54.5%, and that miss stands in
+[signoff/pending](signoff/pending) under `check_floorplan`.** Every other check of 1.6 passes.
 Release 1.6 gave SIGNOFF PASS with 30 checks in the record run of R31 on the layout of fd131a7's settings, the
 sources of c1bc1ed and the views of 9bed105 ([runs/r29_fixes.rst](runs/r29_fixes.rst),
 [signoff/r31_report_excerpt.txt](signoff/r31_report_excerpt.txt)), under 1.5's limits
@@ -94,9 +96,8 @@ Its release commit is 6955b2b: on a clean checkout of it, make rebuilt 1.6's and
 byte for byte R31's and its views equal to the committed ones, and `signoff run signoff/pscch_fixes.toml
 --release` gave SIGNOFF PASS with 30 checks and every recorded figure within its bound (R32,
 [signoff/r32_report_excerpt.txt](signoff/r32_report_excerpt.txt)); the lock, which needs the locked files beside
-the checkout, was compared by `signoff lock` on the working tree. The commits after 6955b2b change documents and
-run records only. One target of the plan stays open on it: the final layout's functional utilization is
-54.51% against the window's 54.5% (Open, below). Release 1.5 was never released. Its fixed layout passed its
+the checkout, was compared by `signoff lock` on the working tree. The commits after 6955b2b change no source,
+constraint or layout setting of 1.6, so its layout is still R31's. Release 1.5 was never released. Its fixed layout passed its
 recorded sign-off (R27) and `--release` for `pscch_eco2` on a clean checkout of 5f79a3c (R28,
 [runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)),
 and 1.6 replaces it. The release
@@ -135,11 +136,12 @@ Release 1.6 has 1.5's limits and no goals of its own. Its figures come from the 
 
 | Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5, not released (R27) | 1.6 (R31) |
 |---|---|---|---|---|---|---|---|---|
+| Signed off (`make signoff`) | SIGNOFF PASS and the project's own checks pass | yes | yes | yes | yes | yes | yes, at 52a8ad5; not released | no: SIGNOFF PASS, but the final floorplan check misses the utilization window at 54.51% (`signoff/pending`) |
 | clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` | +29.3 ps in `func`; +4.86 ns in `shift` |
 | Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) | +18.13 ps, both modes, at FF |
 | Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
 | Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles, flag clear | 57,408 cycles, flag clear |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) | 1.0's die, pins and pin order (frozen check against 1.4); starts at 52.09%; final 54.51% functional, above the plan's 54.5% (open), 55.05% with the spares |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) | 1.0's die, pins and pin order (frozen check against 1.4); starts at 52.09%; final 54.51% functional against the plan's 51.5% to 54.5%, missed (open), 55.05% with the spares |
 | Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes | 1.4's chains, order and report; shift simulation passes | 16 chains of 752 and 753 flops, 132 of them spare, shift simulation passes |
 | Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% | VDD 0.81%, VSS 0.51%, 1.0's grid |
 | Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 | SLVT 2.1%, LVT 6.2%, RVT 91.7%, spares counted |
@@ -197,12 +199,14 @@ pin and the timing at the memory inputs and the new gate enables against 1.0's (
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
 `sci_ready`: `make sci-ready-fault`).
 
-Open: the final utilization window of 1.6, 54.51% functional against the plan's 51.5% to 54.5%
-(`doc/plan.rst`, Release 1.6), which `make fixes-checks` fails on as its last step. The mend adds 48.2 um2 of
-logic, and the hold repair puts in 849 more buffers than for 1.4, most of them after global routing, behind a
-clock tree that reaches the registers about 75 ps later than 1.4's. Three tries after the miss was found (R30: a
-smaller hold margin, a tree without skew on purpose, and the 64 ps skew limit that the tree builder names) did
-not bring the area down, so it stays 3.4 um2 of cells over, and why 1.6's tree comes later was not traced. What the sign-off leaves out, and says so in its report: its DRC
+Open: release 1.6's final layout misses the plan's utilization window (`doc/plan.rst`, Release 1.6) with
+54.51% functional against 51.5% to 54.5%, 3.4 um2 of cells over, so 1.6 is not signed off. The row
+`check_floorplan` in `signoff/pending` lists it with its cause: the mend's 48.2 um2 of logic and 849 more hold
+buffers than in 1.4, most of them after global routing, behind a clock tree that reaches the registers about
+75 ps later than 1.4's. Why the tree comes later was not traced. Three different tries missed the window
+(`runs/r29_fixes.rst`, R30), so 1.6 is handed off from R31's layout. `make fixes-checks` judges the final
+floorplan check against that row (`scripts/open_item.py`): it prints the miss as open and fails on any other
+miss, on another figure, or once the check passes with the row still listed. What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
 pins with no device extracted, SS and FF are extracted with one set of RC rules, and the SRAMs' timing and
 power come from typical, abstract views.
@@ -239,7 +243,7 @@ to 1.4 after a miss too, so firmware must know the release from the chip's revis
 Release 1.5). In 1.6 a request acknowledged in the first `clk_cfg` cycle of a core reset is performed again
 after the reset, and a read so acknowledged returns the value from before it; a `clk_cfg` reset before that
 repeat drops it. Up to four beats taken behind a slot's closing beat are kept for a queued slot and counted
-there, and the drop counters can lag a beat by several hundred cycles (`doc/interface.rst`). The beat stamps'
+there, and the drop counters can lag a beat by up to 2,569 cycles (`doc/interface.rst`). The beat stamps'
 lap counts make `DEADLINE` exact up to 0xFFFFF, shown by `deadline_held` at one point of the top boundary only.
 The mutants drawn by sign-off fall outside the mended logic, whose tests are the testbench's new parts.
 `s_axis_tready`'s clock-to-output in 1.6's models is up to 289 ps longer than 1.4's at SS, since it now leaves
@@ -254,19 +258,20 @@ The test command, which CI runs, is
 
 It lints the RTL of 1.0 and 1.3 and runs the model tests, then runs the sign-off checks of the sources (lock,
 design, bench, coverage, mutants) of 1.0, the 1.1 copy, the 1.2 copy, the 1.3 copy and the 1.6 copy, the
-release delivered now (`make sources-fixes`), beside synthesis,
-placement, the placed-design and floorplan checks, the equivalence proof of the placed netlist, the early
-sign-off, the four-state reset check and the scan shift simulation of 1.0, the 1 GHz grade and 1.3 (about 9
-minutes on 15 cores), and last the faults of 1.3's own scripts: the power report by part on a stand-in run and
+release delivered now (`make sources-fixes`). Beside them it runs synthesis, placement, the placed-design and
+floorplan checks, the equivalence proof of the placed netlist, the early sign-off, the four-state reset check
+and the scan shift simulation of 1.0, the 1 GHz grade, 1.3 and 1.6, with the spare check on 1.6's placed design
+(`make fixes-ci-flow`). Then come the faults of 1.3's own scripts: the power report by part on a stand-in run and
 three bad copies of it (`make power-report-faults`), and the memory clock step on 1.0's placed layout, whose
-memory pins have no gate, where it must stop (`make memory-gate-fault`), and 1.6's testbench on 1.5's RTL, where
-the four runs that hold the tests of the mended faults must fail and the other eight pass
-(`make fixes-bench-on-1.5`). After them it runs 1.4's flow through
-detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and
-the scan shift simulation on the placed design, and the faults of the spare check and of the floorplan check
-(`make spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 1,111 s
-(076a7a3, with a layout run beside it for its first minutes), and in 1,266 s (9bed105) and 1,387 s (6955b2b)
-with a sign-off running beside it on the same 15 cores, against the 20-minute aim (R32). Sign-off's lock check needs the locked files beside the project and is not applicable in
+memory pins have no gate, where it must stop (`make memory-gate-fault`). For 1.6 it runs its testbench on 1.5's
+RTL, where the four runs that hold the tests of the mended faults must fail and the other eight pass
+(`make fixes-bench-on-1.5`), the open-item judge on a listed miss and five bad cases (`make open-item-faults`),
+and the wait from taking a sample beat to counting it as dropped, within the interface's 2,569 cycles in eight
+cases and caught by a bound one lower (`make drop-wait`). Last it runs 1.4's flow through detailed placement
+from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and the scan shift
+simulation on the placed design, and the faults of the spare check and of the floorplan check (`make
+spares-ci-flow`, `make spares-faults`). On a clean checkout of 29156a5 with an empty `HOME` it passed in 1,167 s
+on 15 cores, against the 20-minute aim (R33). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
@@ -275,7 +280,8 @@ sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of 
 `make fixes-src`, in `build/fixes/`), `make views` the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4 and 1.6,
 `make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks` and `make fixes-checks` the
 project's checks of the 1.1 to 1.4 and 1.6 layouts, and `make signoff` those six layouts and their whole
-sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars). Every
+sign-off with the project's own checks (`make signoff SIGNOFF_FLAGS=--release` for the release bars), ending
+with the open items of `signoff/pending`, if any, under which the design is not signed off. Every
 stage keys on the content of its inputs, so a rebuild redoes only what changed. Release 1.5's metal-only stage
 is not part of the build; it runs at commit 52a8ad5.
 
