@@ -117,20 +117,12 @@ grow by 132.5 um2: 36.3 um2 of registers and 11.9 um2 of other synthesized logic
 (5,942 against 5,093) and 13.8 um2 of clock tree leaves. The hold buffers come from the repair after global
 routing (1,846 against 1.4's 1,066). The clock tree differs from 1.4's: the builder kept 51 ps of the 40 ps skew
 limit back for a tree with skew on purpose, where 1.4's found nothing to gain by it, and the registers see the
-clock at 291.1 to 309.2 ps at CTS against 216.0 to 228.5 ps:
-
-.. code-block:: text
-
-   1.6  [INFO CTS-0911] The tree is balanced: 51 ps are kept back for what cells, legalizing and routing may
-        add to a tree with skew on purpose (they mostly add less), which takes up the limit of 40 ps.
-   1.6  [INFO CTS-0901]  Latency 291.1 - 309.2 ps, skew 18.1 ps, largest slew at a register 46.3 ps
-   1.4  [INFO CTS-0911] The tree is balanced: a trial repair found nothing to gain by skew on purpose within 4 ps
-   1.4  [INFO CTS-0901]  Latency 216.0 - 228.5 ps, skew 12.5 ps, largest slew at a register 40.0 ps
+clock at 291.1 to 309.2 ps at CTS against 216.0 to 228.5 ps (the builder's log lines are in
+``tools/README.rst``, Clock tree of release 1.6).
 
 A smaller hold margin (3a) moved buffers from the repair after the clock tree to the repair after routing and
 added area. Forbidding skew on purpose (3b) left the tree unchanged, and with the 64 ps limit that the builder's
-message names (3c) it found nothing to gain by skew on purpose (``a trial repair found nothing to gain by skew
-on purpose within 11 ps``) and still built the same tree, 291.1 to 309.2 ps, with the same 3,883 and 1,846 hold
+message names (3c) it found nothing to gain by skew on purpose within 11 ps and still built the same tree, 291.1 to 309.2 ps, with the same 3,883 and 1,846 hold
 buffers. The later tree therefore does not come from skew on purpose, and what makes it later than 1.4's, and
 the hold repair larger, was not traced further. The final layout keeps try 2's
 settings, and the utilization window stays open with its figure and cause (README, Open). Every other check of

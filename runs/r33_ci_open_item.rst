@@ -13,13 +13,13 @@ the RTL and the synthesized netlist, the scan shift simulation and the spare che
 .. code-block:: text
 
    pscch floorplan check: 0 failed
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 10
    SIGNOFF PARTIAL pscch_fixes (not signed off): 5 passed
    figures: timed_endpoints=62766 exceptions=9 excepted_endpoints=832 max_delays_ns=1.176
    scan shift: 16 chains, lengths 752 to 753, 1570 shift cycles
    pscch spare check: 0 failed
 
-The early sign-off passed lock, placement (taps), exceptions, constrained and sdc. The steps after the
+The equivalence proof of the placed netlist with the RTL ended EQUIVALENT, with the ten memories compared at
+their pins. The early sign-off passed lock, placement (taps), exceptions, constrained and sdc. The steps after the
 placed database took 3 minutes 24 seconds on their own. ``make ci`` on a clean clone of 29156a5 with an empty
 ``HOME`` passed in 1,167 s on 15 cores, with simulations of R34 running beside it for its first minutes.
 
@@ -32,6 +32,33 @@ with ``scripts/open_item.py``:
    pscch floorplan check: 1 failed
    FAIL functional utilization 54.51% (cells 10267.5 um2 without the spares, macros 8497.1 um2) within -0.5/+2.5 points of 52.0%
    OPEN check_floorplan: release 1.6, final layout (R31): functional utilization 54.51% against ...
+
+The tree builder's logs of 1.6 and 1.4 (the same command and settings, lines in ``tools/README.rst``, Clock
+tree of release 1.6) show where the later tree comes from, though not why. 1.6's leaves aim at a slower slew
+and drive more registers each, and the small ``clk_cfg`` tree comes about 40 ps later too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree at CTS
+     - 1.6
+     - 1.4
+   * - Slew aimed at by the leaves
+     - 37.5 ps
+     - 33.1 ps
+   * - ``clk_core`` sinks, buffers, leaf buffers
+     - 11,965, 446, 365
+     - 11,891, 503, 433
+   * - ``clk_core`` path depth and latency
+     - 5 to 7, 291.1 to 309.2 ps
+     - 6 to 7, 216.0 to 228.5 ps
+   * - ``clk_cfg`` sinks, buffers and latency
+     - 86, 14, 137.4 to 139.0 ps
+     - 85, 13, 97.4 to 98.3 ps
+
+The builder's message names the libraries and its load ratio as the source of the aim, and neither differs
+between the two runs, so what moved it was not found, and no layout was made with the aim set by hand. The port
+budgets are set against the mean clock arrival, so the later tree alone does not move the port paths' hold.
 
 The judge fails where the row does not name a FAIL item with its figure, on a second miss, on a crash with no
 FAIL line, on a miss with no row and on a row whose check passes. ``make open-item-faults`` shows each of

@@ -203,7 +203,8 @@ Open: release 1.6's final layout misses the plan's utilization window (`doc/plan
 54.51% functional against 51.5% to 54.5%, 3.4 um2 of cells over, so 1.6 is not signed off. The row
 `check_floorplan` in `signoff/pending` lists it with its cause: the mend's 48.2 um2 of logic and 849 more hold
 buffers than in 1.4, most of them after global routing, behind a clock tree that reaches the registers about
-75 ps later than 1.4's. Why the tree comes later was not traced. Three different tries missed the window
+75 ps later than 1.4's. Its builder aimed the leaves at a slew of 37.5 ps against 1.4's 33.1 ps, with the
+same settings, and what moved that aim was not found (R33). Three different tries missed the window
 (`runs/r29_fixes.rst`, R30), so 1.6 is handed off from R31's layout. `make fixes-checks` judges the final
 floorplan check against that row (`scripts/open_item.py`): it prints the miss as open and fails on any other
 miss, on another figure, or once the check passes with the row still listed. What the sign-off leaves out, and says so in its report: its DRC
