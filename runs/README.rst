@@ -399,7 +399,8 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 71,563
    * - R33
      - 29156a5, clean checkout and build
-     - ``make ci`` with 1.6's flow through placement (``make fixes-ci-flow``): passed in 1,167 s; early
+     - ``make ci`` with 1.6's flow through placement (``make fixes-ci-flow``): passed in 1,167 s, and in 936 s
+       on 8478a66; early
        sign-off of ``pscch_fixes`` PARTIAL with 5 passed, placed netlist EQUIVALENT
      -
      -

@@ -21,7 +21,8 @@ the RTL and the synthesized netlist, the scan shift simulation and the spare che
 The equivalence proof of the placed netlist with the RTL ended EQUIVALENT, with the ten memories compared at
 their pins. The early sign-off passed lock, placement (taps), exceptions, constrained and sdc. The steps after the
 placed database took 3 minutes 24 seconds on their own. ``make ci`` on a clean clone of 29156a5 with an empty
-``HOME`` passed in 1,167 s on 15 cores, with simulations of R34 running beside it for its first minutes.
+``HOME`` passed in 1,167 s on 15 cores, with simulations of R34 running beside it for its first minutes, and
+``make ci`` on a clean clone of 8478a66, which adds ``make drop-wait``, passed in 936 s with nothing beside it.
 
 The final floorplan check of 1.6 still fails on the utilization window. Its miss now stands in
 ``signoff/pending`` under ``check_floorplan``, and ``make fixes-checks`` judges the check against that row
@@ -59,6 +60,10 @@ and drive more registers each, and the small ``clk_cfg`` tree comes about 40 ps 
 The builder's message names the libraries and its load ratio as the source of the aim, and neither differs
 between the two runs, so what moved it was not found, and no layout was made with the aim set by hand. The port
 budgets are set against the mean clock arrival, so the later tree alone does not move the port paths' hold.
+
+``make fixes-checks`` on the build of 8478a66 rebuilt the ECO and leakage stages, whose keys the build lacked,
+into a final DEF equal byte for byte to R31's (SHA-256 73c5a8b2...), passed every other check and ended with the
+lines above and exit status 0.
 
 The judge fails where the row does not name a FAIL item with its figure, on a second miss, on a crash with no
 FAIL line, on a miss with no row and on a row whose check passes. ``make open-item-faults`` shows each of
