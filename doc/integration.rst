@@ -1048,7 +1048,7 @@ Release 1.6 is release 1.5's function with five faults mended (``doc/interface.r
 so the top places it where it placed 1.4 and takes its views from ``views/fixes/`` and ``build/views_fixes/``.
 The figures below come from the final layout and its checks (``make fixes-checks``, ``runs/r29_fixes.rst``).
 This layout passes sign-off, but 1.6 is not signed off, because its functional utilization of 54.51% is above
-the plan's 54.5% (``doc/plan.rst``, Release 1.6). The extra 3.4 um2 of cells changes no view.
+the plan's 54.5% (``doc/plan.rst``, Release 1.6). Its views are those of that layout.
 
 Views against 1.4
 ~~~~~~~~~~~~~~~~~

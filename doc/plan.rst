@@ -1683,5 +1683,6 @@ Results
 
 The final layout's functional cells exceed 1.4's by 132.5 um2. 48.2 um2 of that is the mend's own logic, 79
 registers among it, and 69.9 um2 is hold buffers: the repair after global routing put in 1,846 against 1.4's
-1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's, for a reason not yet traced.
-The tries at the window are recorded in ``runs/r29_fixes.rst`` (R30).
+1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's. Its leaves aim at a slew of
+37.5 ps against 1.4's 33.1 ps, for a reason not found (``runs/r33_ci_open_item.rst``). The tries at the window
+are recorded in ``runs/r29_fixes.rst`` (R30).
