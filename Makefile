@@ -776,8 +776,8 @@ fixes-%: fixes-src
 # floorplan and scan targets on both, Vt mix, routing layers and the M7 tracks, clock arrival at the port
 # registers, the four-state reset check of the RTL and the final netlist, the equivalence proof of that netlist
 # with the RTL, the scan shift simulation through every chain, and the clock at the memory pins. The final
-# layout's floorplan check comes last and is judged against its row in signoff/pending, which lists the
-# utilization window that 1.6 misses: the check then stands open, and fails on any other miss or figure.
+# layout's floorplan check is judged against signoff/pending, where a miss listed with its figure stands open
+# and a row whose check passes fails.
 fixes-checks: fixes-leakage
 	$(FIXES_MAKE) spare-check
 	$(FIXES_MAKE) spare-check SPARE_LAYOUT=$(FIXES_RESULTS)/6_final
