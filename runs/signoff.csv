@@ -56,19 +56,19 @@ pscch_eco2,synth_cells,59165
 pscch_eco2,timed_endpoints,62387
 pscch_eco2,wire_length_um,418564
 pscch_fixes,bench_deadline_cycles,57408
-pscch_fixes,cell_area_um2,10451.3
+pscch_fixes,cell_area_um2,10430.2
 pscch_fixes,core_area_um2,34422.8
 pscch_fixes,die_area_um2,36078.2
 pscch_fixes,excepted_endpoints,832
 pscch_fixes,exceptions,9
-pscch_fixes,hold_slack_ns,0.018133
+pscch_fixes,hold_slack_ns,0.018589
 pscch_fixes,max_delays_ns,1.176
 pscch_fixes,period_ns,1.176
-pscch_fixes,power_mw,30.5833
-pscch_fixes,setup_slack_ns,0.029324
+pscch_fixes,power_mw,30.8506
+pscch_fixes,setup_slack_ns,0.034002
 pscch_fixes,synth_cells,59468
 pscch_fixes,timed_endpoints,62766
-pscch_fixes,wire_length_um,426315
+pscch_fixes,wire_length_um,423799
 pscch_lowpower,bench_deadline_cycles,57408
 pscch_lowpower,cell_area_um2,10227.3
 pscch_lowpower,core_area_um2,34422.8
