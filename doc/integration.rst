@@ -1046,9 +1046,7 @@ Release 1.6, faults mended
 Release 1.6 is release 1.5's function with five faults mended (``doc/interface.rst``, Release 1.6, and
 ``doc/plan.rst``, Release 1.6). It is a new layout from RTL in the die, pins, pin order and grid of 1.0 to 1.4,
 so the top places it where it placed 1.4 and takes its views from ``views/fixes/`` and ``build/views_fixes/``.
-The figures below come from the final layout and its checks (``make fixes-checks``, ``runs/r29_fixes.rst``).
-This layout passes sign-off, but 1.6 is not signed off, because its functional utilization of 54.51% is above
-the plan's 54.5% (``doc/plan.rst``, Release 1.6). Its views are those of that layout.
+The figures below come from the final layout and its checks (``make fixes-checks``, ``runs/r35_fixes_tree.rst``).
 
 Views against 1.4
 ~~~~~~~~~~~~~~~~~
@@ -1068,20 +1066,20 @@ for byte. Every arc of the timing models moves, as for any new layout, and the s
      - FF
    * - ``s_axis_*``
      - clock to output (``s_axis_tready``)
-     - +257.3 to +289.3
-     - +80.7 to +84.7
+     - +197.5 to +235.1
+     - +14.4 to +24.0
    * - ``s_axis_*``
      - setup, hold
-     - -92.0 to +82.7, +21.9 to +135.9
-     - -33.0 to +52.8, -3.3 to +49.0
+     - -122.5 to +65.8, +9.2 to +163.8
+     - -28.0 to +51.5, -21.4 to +41.7
    * - ``sci_*``
      - clock to output, setup, hold
-     - -116.4 to +159.9, -52.1 to +11.3, +41.5 to +52.7
-     - -64.0 to +55.9, -12.2 to +5.6, +13.5 to +28.0
+     - -123.6 to +144.5, -42.0 to +11.3, +29.5 to +46.7
+     - -92.2 to +33.2, -7.0 to +6.6, -1.6 to +14.4
    * - ``cfg_*``
      - clock to output, setup, hold
-     - +26.9 to +128.8, -95.9 to -32.8, +47.3 to +98.3
-     - +17.0 to +63.0, -43.1 to -12.6, +19.9 to +40.6
+     - +8.1 to +141.1, -59.1 to +3.8, +7.4 to +55.8
+     - +4.1 to +62.8, -23.2 to +4.7, +2.5 to +24.5
 
 The figures come from ``python3 scripts/compare_models.py --by-interface views/spares/pscch_top_ss.lib
 views/fixes/pscch_top_ss.lib`` (and ``_ff``). ``s_axis_tready`` now leaves from the sequencer's hold-off
@@ -1089,8 +1087,8 @@ register, which sees the clock later than the intake's ready register that 1.4's
 still meets its 470 ps budget inside the block (sign-off's ``slack``), and the model carries the longer delay
 for the top's own timing.
 
-The clock reaches the port registers at 321.8 ps at SS over a spread of 53.8 ps for ``clk_core`` and at
-333.9 ps over 3.6 ps for ``clk_cfg`` (1.4: 264.3 and 264.6 ps), and at 188.4 and 174.9 ps at FF.
+The clock reaches the port registers at 302.3 ps at SS over a spread of 26.7 ps for ``clk_core`` and at
+318.3 ps over 6.6 ps for ``clk_cfg`` (1.4: 264.3 and 264.6 ps), and at 169.1 and 165.5 ps at FF.
 
 Telling 1.6 from 1.5 and earlier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

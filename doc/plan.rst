@@ -1594,7 +1594,7 @@ Release 1.6: faults at the register port, the sample stream and STATUS mended
 Release 1.6 is release 1.5's function with five faults mended, in a layout of its own from RTL with release
 1.4's settings and spare groups, in the 1.0 outline with the 1.0 pins, pin order and grid. Its limits are 1.5's,
 which are 1.4's. Releases 1.0 to 1.4 stay as released and keep the faults (``doc/interface.rst``, Release 1.6).
-The figures below name their run (``runs/r29_fixes.rst``).
+The figures below name their run (``runs/r29_fixes.rst``, ``runs/r35_fixes_tree.rst``).
 
 The change in RTL
 ~~~~~~~~~~~~~~~~~
@@ -1618,7 +1618,7 @@ The change in RTL
        before DRAIN. Bit 9 comes from the intake's timeout close. Each beat stamp keeps an 8-bit count of the
        stamp clock's laps and an expired bit, so a beat's age is exact up to 0xFFFFF with a 12-bit subtraction
    * - ``pscch_intake``
-     - The evaluation that leaves no armed carrier open, or the timeout taken with one open, closes the slot
+     - The evaluation that leaves every armed carrier done, or the timeout taken with one not done, closes the slot
        and is sent to the sequencer. With a slot queued, a beat that reaches evaluation after the close waits
        there, and stages 1 and 2 decode their beats again in the new slot's first cycle
    * - ``pscch_regs``
@@ -1637,6 +1637,11 @@ for a spare group where 1.4 had five, and the 72 groups took 2.05% of the functi
 above the 2.0% budget. A fine group is therefore kept only where its square holds a third of the mean, which
 leaves two fine groups and 66 in all. The 25 um cover is met by the lattice.
 
+With 1.4's settings the tree builder aimed 1.6's leaves at a slew of 37.5 ps, where it had aimed 1.4's at
+33.1 ps from the same libraries. That tree came about 75 ps later than 1.4's, and hold repair padded the
+difference until the final layout was 3.4 um2 of cells over the utilization window. 1.6's tree is therefore
+given 1.4's aim of 33.1 ps (``-max_slew``), which brings the final layout to 54.45%.
+
 Results
 ~~~~~~~
 
@@ -1646,22 +1651,22 @@ Results
 
    * - Figure
      - Target
-     - Final layout (R31; 1.4 from R24)
+     - Final layout (R36; 1.4 from R24)
    * - Setup slack, SS
      - at least 0
-     - +29.3 ps in ``func`` (1.4: +34.2 ps), +4.86 ns in ``shift``
+     - +34.0 ps in ``func`` (1.4: +34.2 ps), +4.84 ns in ``shift``
    * - Hold slack, SS and FF
      - at least 0
-     - +18.13 ps at FF in both modes (1.4: +17.92 ps)
+     - +18.59 ps at FF in both modes (1.4: +17.92 ps)
    * - Power on the workload at TT
      - at most 36.0 mW
-     - 30.58 mW (1.4: 30.44 mW)
+     - 30.85 mW (1.4: 30.44 mW)
    * - Static drop, VDD and VSS
      - at most 2.5% each
-     - 0.81% and 0.51%
+     - 0.81% and 0.66%
    * - Vt mix
      - SLVT at most 28%, RVT at least 35%
-     - SLVT 2.1%, LVT 6.2%, RVT 91.7%, the spares counted
+     - SLVT 1.7%, LVT 5.4%, RVT 92.9%, the spares counted
    * - Spare groups, cells, area
      - 1.0% to 2.0% of the functional cell area
      - 66 groups, 1,518 cells, 183.8 um2: 1.88% at placement, 1.79% on the final layout
@@ -1670,10 +1675,10 @@ Results
      - 22.92 um at worst, on the west edge
    * - Utilization, final layout
      - functional part within 51.5% to 54.5%
-     - 54.51%, missed by 3.4 um2 of cells, so 1.6 is not signed off (open item ``check_floorplan``)
+     - 54.45% functional, 54.98% with the spares
    * - Placed standard cells
      - about 72,000
-     - 71,563, of them 1,518 spares
+     - 71,039, of them 1,518 spares
    * - Deadline on the workload
      - at most 90,000 cycles
      - 57,408 cycles
@@ -1681,8 +1686,7 @@ Results
      - at least 26 of 30 and 14 of 20; 90% of lines and branches
      - 29 of 30 and 17 of 20; 98.3% of lines, 96.3% of branches
 
-The final layout's functional cells exceed 1.4's by 132.5 um2. 48.2 um2 of that is the mend's own logic, 79
-registers among it, and 69.9 um2 is hold buffers: the repair after global routing put in 1,846 against 1.4's
-1,066, behind a clock tree that reaches the registers about 75 ps later than 1.4's. Its leaves aim at a slew of
-37.5 ps against 1.4's 33.1 ps, for a reason not found (``runs/r33_ci_open_item.rst``). The tries at the window
-are recorded in ``runs/r29_fixes.rst`` (R30).
+The final layout's functional cells exceed 1.4's by 111.4 um2, 48.2 um2 of it the mend's own logic with 79
+registers. With 1.4's leaf slew the tree reaches the registers at 274.4 to 297.2 ps at CTS (1.4: 216.0 to
+228.5 ps), and hold repair puts in 5,198 buffers (1.4: 5,093). What else makes 1.6's tree later than 1.4's was
+not found (``runs/r35_fixes_tree.rst``).

@@ -420,6 +420,37 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      -
      -
      -
+   * - R35
+     - 882cb11
+     - final layout, kept; every project check passes, utilization 54.45%
+     - +25.0
+     - 0
+     - 0 violations
+     -
+     -
+     - 10,430
+     - 71,039
+   * - R36
+     - 882cb11 layout, views of 8159ee7
+     - full sign-off of ``pscch_fixes``, recorded: PASS, 30 checks
+     - +34.0 (sign-off)
+     - 0
+     - +18.59 (sign-off)
+     - 0
+     - 0
+     - 10,430
+     - 71,039
+   * - R37
+     - c09f5e5, clean checkout
+     - 1.6's and 1.4's layouts rebuilt (1.6's final DEF equal to R36's), views equal, ``--release`` of
+       ``pscch_fixes``: PASS, 30 checks
+     - +34.0 (sign-off)
+     - 0
+     - +18.59 (sign-off)
+     - 0
+     - 0
+     - 10,430
+     - 71,039
 
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
@@ -432,5 +463,6 @@ R22, release 1.3: the power breakdown, the memory gates, the memory clock step, 
 ``r26_eco2.rst`` (R26 to R28, release 1.5: the fix's layout stage, its recorded sign-off and the release run) and
 ``r29_fixes.rst`` (R29 to R32, release 1.6: the mend and its tests, the layout's tries, the recorded sign-off and
 the release run) and ``r33_ci_open_item.rst`` (R33 and R34: 1.6's flow in CI, its open item, and the wait from
-taking a sample beat to counting it as dropped).
+taking a sample beat to counting it as dropped) and ``r35_fixes_tree.rst`` (R35 to R37: 1.6's tree at 1.4's leaf
+slew, its recorded sign-off and the release run).
 Rows R14 to R16 are timed at 1,000 ps.

@@ -24,7 +24,8 @@ placed database took 3 minutes 24 seconds on their own. ``make ci`` on a clean c
 ``HOME`` passed in 1,167 s on 15 cores, with simulations of R34 running beside it for its first minutes, and
 ``make ci`` on a clean clone of 8478a66, which adds ``make drop-wait``, passed in 936 s with nothing beside it.
 
-The final floorplan check of 1.6 still fails on the utilization window. Its miss now stands in
+The final floorplan check of 1.6 still failed on the utilization window at this point (R35 brings the layout
+within it). Its miss now stands in
 ``signoff/pending`` under ``check_floorplan``, and ``make fixes-checks`` judges the check against that row
 with ``scripts/open_item.py``:
 
@@ -58,7 +59,7 @@ and drive more registers each, and the small ``clk_cfg`` tree comes about 40 ps 
      - 85, 13, 97.4 to 98.3 ps
 
 The builder's message names the libraries and its load ratio as the source of the aim, and neither differs
-between the two runs, so what moved it was not found, and no layout was made with the aim set by hand. The port
+between the two runs, so what moved it was not found. R35 sets the aim by hand (``runs/r35_fixes_tree.rst``). The port
 budgets are set against the mean clock arrival, so the later tree alone does not move the port paths' hold.
 
 ``make fixes-checks`` on the build of 8478a66 rebuilt the ECO and leakage stages, whose keys the build lacked,

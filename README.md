@@ -54,11 +54,12 @@ that met a core reset could be acknowledged and lost, the first access after bot
 `DEADLINE` could read 0xFFFFF for a slot that was on time, `STATUS[4]` was set while a newer arm waited, and
 the close of a slot was not one moment, so beats were lost with an arm pending and a timeout could set bit 9
 without clearing the last symbol numbers (`doc/interface.rst`, Release 1.6). Its RTL patch is in `fixes/`, and
-its layout runs from its own synthesis with 1.4's settings and spare step (`flow/fixes/`), in the 1.0 outline
+its layout runs from its own synthesis with 1.4's settings and spare step and a clock tree given 1.4's leaf
+slew (`flow/fixes/`), in the 1.0 outline
 with the 1.0 pins, pin order and grid, with 66 free spare groups listed in
 [views/fixes/pscch_spares.txt](views/fixes/pscch_spares.txt).
 
-![Routed layout of release 1.6 (R30)](doc/layout_1.6.png)
+![Routed layout of release 1.6 (R35)](doc/layout_1.6.png)
 
 | Fault (`doc/interface.rst`, Release 1.6) | 1.0 to 1.4, released | 1.5, not released | 1.6 |
 |---|---|---|---|
@@ -85,19 +86,18 @@ are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-**Releases 1.0 to 1.4 are signed off. Release 1.6, the one delivered now, is not signed off: its final layout's
-functional utilization is 54.51% against the plan's 51.5% to 54.5%, and that miss stands in
-[signoff/pending](signoff/pending) under `check_floorplan`.** Every other check of 1.6 passes.
-Release 1.6 gave SIGNOFF PASS with 30 checks in the record run of R31 on the layout of fd131a7's settings, the
-sources of c1bc1ed and the views of 9bed105 ([runs/r29_fixes.rst](runs/r29_fixes.rst),
-[signoff/r31_report_excerpt.txt](signoff/r31_report_excerpt.txt)), under 1.5's limits
-(`signoff/pscch_eco2.limits.toml`, the same as 1.4's), with the pins, pin order and outline frozen against 1.4's.
-Its release commit is 6955b2b: on a clean checkout of it, make rebuilt 1.6's and 1.4's layouts, 1.6's final DEF
-byte for byte R31's and its views equal to the committed ones, and `signoff run signoff/pscch_fixes.toml
---release` gave SIGNOFF PASS with 30 checks and every recorded figure within its bound (R32,
-[signoff/r32_report_excerpt.txt](signoff/r32_report_excerpt.txt)); the lock, which needs the locked files beside
-the checkout, was compared by `signoff lock` on the working tree. The commits after 6955b2b change no source,
-constraint or layout setting of 1.6, so its layout is still R31's. Release 1.5 was never released. Its fixed layout passed its
+**Releases 1.0 to 1.4 and release 1.6, the one delivered now, are signed off.**
+Release 1.6 gave SIGNOFF PASS with 30 checks in the record run of R36 on the layout of 882cb11's settings, with
+the views of 8159ee7 ([runs/r35_fixes_tree.rst](runs/r35_fixes_tree.rst),
+[signoff/r36_report_excerpt.txt](signoff/r36_report_excerpt.txt)), under 1.5's limits
+(`signoff/pscch_eco2.limits.toml`, the same as 1.4's), with the pins, pin order and outline frozen against 1.4's,
+and every project check passes on it.
+Its release commit is c09f5e5: on a clean checkout of it, make rebuilt 1.6's and 1.4's layouts, 1.6's final DEF
+byte for byte R36's (SHA-256 begins 79d89823) and its views equal to the committed ones, and `signoff run
+signoff/pscch_fixes.toml --release` gave SIGNOFF PASS with 30 checks and every recorded figure within its bound
+(R37, [signoff/r37_report_excerpt.txt](signoff/r37_report_excerpt.txt)), and `make fixes-checks` passed there; the lock, which needs the locked files
+beside the checkout, was compared by `signoff lock` on the working tree. The commits after c09f5e5 change
+documents and run records only. Release 1.5 was never released. Its fixed layout passed its
 recorded sign-off (R27) and `--release` for `pscch_eco2` on a clean checkout of 5f79a3c (R28,
 [runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r28_report_excerpt.txt](signoff/r28_report_excerpt.txt)),
 and 1.6 replaces it. The release
@@ -132,23 +132,23 @@ figures come from the record run of R27 on the layout built by c9e7841 with the 
 0893fb5 ([runs/r26_eco2.rst](runs/r26_eco2.rst), [signoff/r27_report_excerpt.txt](signoff/r27_report_excerpt.txt)),
 SIGNOFF PASS with 30 checks.
 
-Release 1.6 has 1.5's limits and no goals of its own. Its figures come from the record run of R31.
+Release 1.6 has 1.5's limits and no goals of its own. Its figures come from the record run of R36.
 
-| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5, not released (R27) | 1.6 (R31) |
+| Target (specification) | Limit | 1.0 (R12) | 1.1 (R13) | 1.2, 1 GHz (R16) | 1.3 (R21) | 1.4 (R24) | 1.5, not released (R27) | 1.6 (R36) |
 |---|---|---|---|---|---|---|---|---|
-| Signed off (`make signoff`) | SIGNOFF PASS and the project's own checks pass | yes | yes | yes | yes | yes | yes, at 52a8ad5; not released | no: SIGNOFF PASS, but the final floorplan check misses the utilization window at 54.51% (`signoff/pending`) |
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` | +29.3 ps in `func`; +4.86 ns in `shift` |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) | +18.13 ps, both modes, at FF |
+| Signed off (`make signoff`) | SIGNOFF PASS and the project's own checks pass | yes | yes | yes | yes | yes | yes, at 52a8ad5; not released | yes |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1.2: 1,000 ps) | +31.3 ps worst in `func`; +4.84 ns in `shift` | +31.3 ps in `func` (new paths +225.6 ps); +4.84 ns in `shift` | +30.6 ps in `func` (`sci_ready` paths +42.6 ps); +4.84 ns in `shift` | +32.7 ps in `func`; +4.86 ns in `shift` | +34.2 ps in `func`; +4.84 ns in `shift` | +34.2 ps in `func` (the fix's paths +80.4 ps); +4.84 ns in `shift` | +34.0 ps in `func`; +4.84 ns in `shift` |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +18.53 ps worst, both modes, at FF | +18.55 ps (new paths +41.5 ps) | +15.96 ps, both modes, at FF (`sci_ready` +31.5 ps) | +18.44 ps, both modes, at FF (memory inputs +27.6 ps) | +17.92 ps, both modes, at FF (memory inputs +25.5 ps) | +18.04 ps, both modes, at FF (the fix's paths +53.3 ps) | +18.59 ps, both modes, at FF |
 | Port budgets, drivers, loads, derates, exceptions | as the limits state | sign-off `sdc`, `constrained`, `exceptions`, `clocks` pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass | the same checks pass |
 | Deadline, last PSCCH sample to last SCI | <= 90,000 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles | 57,408 cycles, flag clear | 57,408 cycles, flag clear |
-| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) | 1.0's die, pins and pin order (frozen check against 1.4); starts at 52.09%; final 54.51% functional against the plan's 51.5% to 54.5%, missed (open), 55.05% with the spares |
+| Outline 3:2 at 52% starting utilization, frozen | die <= 36,079 um2 | 231.984 x 155.520 um (36,078 um2) | unchanged (frozen check) | 1.0's die, pins and pin order (frozen check); starts at 51.80% | 1.0's die, pins and pin order (frozen check); starts at 51.92% | 1.0's die, pins and pin order (frozen check); starts at 51.92%, 52.47% with the spares; final 54.13% functional, 54.68% with them | 1.4's cells, base layers, pins, pin order and outline (frozen check against 1.4) | 1.0's die, pins and pin order (frozen check against 1.4); starts at 52.09%; final 54.45% functional, 54.98% with the spares |
 | Full scan, 16 chains balanced within one flop | 16, spread <= 1 | 16 chains of 741 and 742 flops, shift simulation passes | the same chains and report; shift simulation passes | 16 chains of 738 and 739 flops, shift simulation passes | 16 chains of 739 and 740 flops, shift simulation passes | 16 chains of 747 and 748 flops, 136 of them spare, shift simulation passes | 1.4's chains, order and report; shift simulation passes | 16 chains of 752 and 753 flops, 132 of them spare, shift simulation passes |
-| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% | VDD 0.81%, VSS 0.51%, 1.0's grid |
-| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 | SLVT 2.1%, LVT 6.2%, RVT 91.7%, spares counted |
-| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) | 1.4's cells | 31.08 uW (50.13 uW before recovery) |
+| Static IR drop per rail, with the specification's macro powers | <= 2.5% | VDD 2.25%, VSS 1.46% at `u_decoder.u_bank_2` | VDD 2.25%, VSS 1.46% | VDD 0.94%, VSS 1.71%, macro powers at 1 GHz | VDD 0.80%, VSS 0.60%, 1.0's grid | VDD 0.80%, VSS 0.54%, 1.0's grid | VDD 0.80%, VSS 0.54% | VDD 0.81%, VSS 0.66%, 1.0's grid |
+| Vt mix (standard cells) | SLVT <= 28%, RVT >= 35% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 1.8%, LVT 4.9%, RVT 93.3% | SLVT 2.8%, LVT 5.8%, RVT 91.4% | SLVT 2.0%, LVT 4.7%, RVT 93.3% | SLVT 1.6%, LVT 4.1%, RVT 94.4%, spares counted | as 1.4 | SLVT 1.7%, LVT 5.4%, RVT 92.9%, spares counted |
+| Standard-cell leakage at TT | report | 24.55 uW (44.74 uW before recovery) | 24.55 uW | 30.96 uW (54.34 uW before recovery) | 33.27 uW (52.73 uW before recovery) | 30.19 uW (53.13 uW before recovery) | 1.4's cells | 26.79 uW (42.67 uW before recovery) |
 | DRC and LVS | no class beyond a stock block's | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass | `drc` and `lvs` pass |
-| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 | 1.4's 70,795, of them 59 spares now used | 71,563 with 1,518 spares, cell area 10,451 um2 |
-| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW | 30.4 mW | 30.6 mW |
+| Placed cells (estimate) | about 69,000 (first estimate 50,000; 1.2 about 72,000; 1.3 about 69,000; 1.4 about 72,000) | 68,866, cell area 10,136 um2 | 68,933, cell area 10,143 um2 | 69,462, cell area 10,162 um2 | 70,737, cell area 10,227 um2 | 70,795 with 1,564 spares, cell area 10,324 um2 | 1.4's 70,795, of them 59 spares now used | 71,039 with 1,518 spares, cell area 10,430 um2 |
+| Power on the workload at TT | estimate 40 mW (1.3, 1.4: at most 36.0 mW) | 49.3 mW | 49.3 mW | 57.8 mW at 1 GHz | 30.1 mW | 30.4 mW | 30.4 mW | 30.9 mW |
 | Mutants caught by the testbench | >= 26 of 30, >= 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Coverage of the RTL | >= 90% lines and branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 97.9% lines, 95.8% branches | 98.3% lines, 96.3% branches |
 | Spares (`doc/plan.rst`, Release 1.4) | 1.0% to 2.0% of the cell area; every functional cell within 25 um of a whole group | | | | | 68 groups, 189.4 um2 (1.87%); worst cell 22.98 um from a group | 59 used in 10 groups, 1,505 free | 66 groups, 183.8 um2 (1.79%); worst cell 22.92 um from a group |
@@ -183,12 +183,12 @@ For 1.6: the mend of the five faults in `fixes/` and of the beat stamps that the
 the interface, plan and integration notes stating the block's behaviour after it (the close of a slot, the
 register port at each reset, `STATUS`, `DEADLINE`, `TIMEOUT`, the drop counters), review rows R5 and R18 and F1 to
 F3, the testbench's new parts, which fail on 1.5's RTL (`make fixes-bench-on-1.5`), the layout with 1.4's
-settings and spare step, views, the project's checks but one, the recorded sign-off of `pscch_fixes` and its
+settings, spare step and leaf slew, views, the project's checks, the recorded sign-off of `pscch_fixes` and its
 release run.
 
-The project's own checks passed on the 1.0 to 1.5 layouts, and on 1.6's all but one: the floorplan and
+The project's own checks passed on the 1.0 to 1.6 layouts: the floorplan and
 scan-chain check (on the placed 1.0 design, on the final 1.1 DEF and on the placed and final 1.2, 1.3, 1.4 and
-1.6 DEFs, where 1.6's final DEF misses the utilization window), the routing-layer check with the M7 reservation, the four-state reset check, the
+1.6 DEFs), the routing-layer check with the M7 reservation, the four-state reset check, the
 scan shift simulation through all 16 chains, the port-register clock report, the Vt mix, the abstract and
 timing-model checks, the equivalence proof of each final netlist with its RTL (`make equivalence-final`,
 `make eco1-checks`, `make grade-checks`, `make lowpower-checks`, `make spares-checks`, `make eco2-checks`,
@@ -199,15 +199,7 @@ pin and the timing at the memory inputs and the new gate enables against 1.0's (
 clock gate reached from it (`scripts/sci_ready_paths.tcl`, which fails on a queue whose gates open on
 `sci_ready`: `make sci-ready-fault`).
 
-Open: release 1.6's final layout misses the plan's utilization window (`doc/plan.rst`, Release 1.6) with
-54.51% functional against 51.5% to 54.5%, 3.4 um2 of cells over, so 1.6 is not signed off. The row
-`check_floorplan` in `signoff/pending` lists it with its cause: the mend's 48.2 um2 of logic and 849 more hold
-buffers than in 1.4, most of them after global routing, behind a clock tree that reaches the registers about
-75 ps later than 1.4's. Its builder aimed the leaves at a slew of 37.5 ps against 1.4's 33.1 ps, with the
-same settings, and what moved that aim was not found (R33). Three different tries missed the window
-(`runs/r29_fixes.rst`, R30), so 1.6 is handed off from R31's layout. `make fixes-checks` judges the final
-floorplan check against that row (`scripts/open_item.py`): it prints the miss as open and fails on any other
-miss, on another figure, or once the check passes with the row still listed. What the sign-off leaves out, and says so in its report: its DRC
+No target is open, and `signoff/pending` is empty. What the sign-off leaves out, and says so in its report: its DRC
 deck runs on 77 of the die's 384 windows, the kit has no LVS deck, so the GDS's metal is traced to the cells'
 pins with no device extracted, SS and FF are extracted with one set of RC rules, and the SRAMs' timing and
 power come from typical, abstract views.
@@ -247,7 +239,7 @@ repeat drops it. Up to four beats taken behind a slot's closing beat are kept fo
 there, and the drop counters can lag a beat by up to 2,569 cycles (`doc/interface.rst`). The beat stamps'
 lap counts make `DEADLINE` exact up to 0xFFFFF, shown by `deadline_held` at one point of the top boundary only.
 The mutants drawn by sign-off fall outside the mended logic, whose tests are the testbench's new parts.
-`s_axis_tready`'s clock-to-output in 1.6's models is up to 289 ps longer than 1.4's at SS, since it now leaves
+`s_axis_tready`'s clock-to-output in 1.6's models is up to 235 ps longer than 1.4's at SS, since it now leaves
 from the sequencer's hold-off register, and it meets its budget (`doc/integration.rst`, Release 1.6). The
 testbench's check that `s_axis_tready` is low in a core reset skips the one edge on which `rst_core_n` falls.
 
