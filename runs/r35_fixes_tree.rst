@@ -109,3 +109,6 @@ spares-leakage``, 5 minutes) and 1.6's views. The final DEF equals R35's byte fo
 (``signoff/r37_report_excerpt.txt``). Its lock check is not applicable in a checkout without the locked files
 beside it, and ``signoff lock`` passes on the working tree. ``make fixes-checks`` in the same checkout passed
 every check, the final floorplan check included (``PASS check_floorplan``).
+
+``make ci`` on a clean clone of aa4aaa0 with an empty ``HOME``, which builds 1.6's flow with the new setting
+through placement, passed in 1,040 s.
