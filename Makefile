@@ -857,6 +857,34 @@ drop-wait-run:
 	fi
 	grep -m 1 '^DROP WAIT FAIL.*over the bound' $(DROP_WAIT)/D_one_lower.log | sed 's/^/bound one lower: /'
 
+# Release 1.6's s_axis_tready against the conditions that the interface lists, cycle by cycle, and each
+# condition left out, or the timeout's hold-off cut to six cycles, caught
+TREADY_RULE := $(BUILD)/fixes/tready_rule
+TREADY_RULE_CASES := random:1 random:2 random:3 random:4 sequential:1 sequential:2 sequential:3 sequential:4 \
+  corner:1 early_close:1 timeout_fill:1
+TREADY_RULE_FAULTS := sequential:four sequential:fill sequential:construction timeout_fill:timeout random:arm \
+  sequential:timeout_six
+.PHONY: tready-rule tready-rule-run
+
+tready-rule: $(FIXES_SRC)/design.json
+	$(MAKE) --no-print-directory tready-rule-run BENCH_FILES=tests/tready_rule/tready_rule_tb.sv BENCH_TOP=tready_rule_tb \
+	  MODEL_FILES="$(wildcard sim/*.sv lowpower/sim/*.sv)" \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FIXES_SRC)/design.json"))["files"]))')"
+
+tready-rule-run:
+	rm -rf $(TREADY_RULE)
+	mkdir -p $(TREADY_RULE)
+	for entry in $(TREADY_RULE_CASES); do \
+	  name=$${entry%%:*}; seed=$${entry#*:}; log=$(TREADY_RULE)/$$name.$$seed.log; \
+	  $(call SIMULATE,$$log,+case=$$name +seed=$$seed) && grep -m 1 '^TREADY RULE PASS' $$log \
+	    || { echo "case $$name seed $$seed: s_axis_tready against the rule failed, see $$log"; exit 1; }; \
+	done
+	for entry in $(TREADY_RULE_FAULTS); do \
+	  name=$${entry%%:*}; left=$${entry#*:}; log=$(TREADY_RULE)/$$name.without_$$left.log; \
+	  $(call SIMULATE,$$log,+case=$$name +omit=$$left); \
+	  grep -m 1 '^TREADY RULE FAIL.*without' $$log || { echo "case $$name without $$left: not caught, see $$log"; exit 1; }; \
+	done
+
 sources-fixes: $(FIXES_SRC)/design.json
 	signoff run -j $(THREADS) signoff/pscch_fixes.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources_fixes
 
@@ -964,7 +992,7 @@ ci: rtl model-tests grade-src lowpower-src fixes-src
 	$(MAKE) lowpower-rtl
 	$(MAKE) -j9 sources sources-eco1 sources-1ghz sources-lowpower sources-fixes ci-flow grade-ci-flow lowpower-ci-flow \
 	  fixes-ci-flow
-	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5 open-item-faults drop-wait
+	$(MAKE) power-report-faults memory-gate-fault fixes-bench-on-1.5 open-item-faults drop-wait tready-rule
 	$(MAKE) spares-ci-flow
 
 ci-flow:

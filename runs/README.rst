@@ -452,6 +452,18 @@ leave out taps, fill and decap. "Tree" means an uncommitted working tree on top 
      - 10,430
      - 71,039
 
+   * - R38
+     - 1.6's RTL, ``tests/tready_rule/``
+     - simulation: ``s_axis_tready`` equal to the interface's list of cycles with it low in 8,440,891 cycles of
+       eleven runs, and each condition left out caught (``runs/r38_tready_rule.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``r01_first_synthesis.rst`` (R1, R2), ``r03_first_route.rst`` (R3, R5), ``r04_sizing.rst`` (R4 and
 the choice of ``MMSE_CYCLES``), ``r05_first_signoff.rst`` (sign-off of R5), ``r06_routing_shorts.rst`` (R6),
 ``r07_clock_balance.rst`` (R7), ``r08_ir_drop.rst`` (R8), ``r09_final_signoff.rst`` (R9, R10),
@@ -464,5 +476,6 @@ R22, release 1.3: the power breakdown, the memory gates, the memory clock step, 
 ``r29_fixes.rst`` (R29 to R32, release 1.6: the mend and its tests, the layout's tries, the recorded sign-off and
 the release run) and ``r33_ci_open_item.rst`` (R33 and R34: 1.6's flow in CI, its open item, and the wait from
 taking a sample beat to counting it as dropped) and ``r35_fixes_tree.rst`` (R35 to R37: 1.6's tree at 1.4's leaf
-slew, its recorded sign-off and the release run).
+slew, its recorded sign-off and the release run) and ``r38_tready_rule.rst`` (R38: the cycles with
+``s_axis_tready`` low).
 Rows R14 to R16 are timed at 1,000 ps.

@@ -260,8 +260,9 @@ memory pins have no gate, where it must stop (`make memory-gate-fault`). For 1.6
 RTL, where the four runs that hold the tests of the mended faults must fail and the other eight pass
 (`make fixes-bench-on-1.5`), the open-item judge on a listed miss and five bad cases (`make open-item-faults`),
 and the wait from taking a sample beat to counting it as dropped, within the interface's 2,569 cycles in eight
-cases and caught by a bound one lower (`make drop-wait`). Last it runs 1.4's flow through detailed placement
-from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and the scan shift
+cases and caught by a bound one lower (`make drop-wait`), and `s_axis_tready` against the interface's list of
+cycles with it low, cycle by cycle in eleven runs, with each condition left out caught (`make tready-rule`).
+Last it runs 1.4's flow through detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and the scan shift
 simulation on the placed design, and the faults of the spare check and of the floorplan check (`make
 spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 936 s (8478a66,
 alone on 15 cores), 1,040 s (aa4aaa0, with 1.6's layout of R35) and 1,167 s (29156a5, with simulations beside it), against the 20-minute aim (R33). Sign-off's lock check needs the locked files beside the project and is not applicable in
