@@ -146,17 +146,23 @@ A slot closes in the cycle in which the block evaluates the beat that leaves eve
 which it takes the timeout with an armed carrier not yet done. A beat is evaluated at least three cycles after it is
 taken, and later while the block fills the words of missing PRBs.
 
-``s_axis_tready`` is low while the core is in reset; in each cycle that begins with four beats taken and not yet
-evaluated, as when beats keep coming while the block waits for the channel estimate of an earlier complete PRB,
-fills the words of missing or incomplete PRBs, ends a carrier or holds beats for the next slot; in the cycle after
-each word that the block fills for a missing or incomplete PRB; while code construction runs; from the second cycle
-after the timeout of a receiving slot falls due (``TIMEOUT``) to the cycle after the slot's close, or in that
-second cycle alone if the slot has closed sooner; and, when an arm is pending, from the second cycle after the
-close of a slot until the next slot receives. Otherwise it is high, and beats that no slot needs are taken and
-dropped. Up to four beats can be taken behind the beat that closes a slot before ``s_axis_tready`` falls. With an
-arm pending they are kept, and the next slot handles them as its first beats with its own configuration. Without
-one they are dropped like any beat that no slot needs, and an arm written later keeps only those of them not yet
-evaluated. With an arm pending, a slot closed by the timeout takes no beat after its close.
+``s_axis_tready`` is low in these cycles:
+
+- while the core is in reset
+- in each cycle that begins with four beats taken and not yet evaluated, as when beats keep coming while the
+  block waits for the channel estimate of an earlier complete PRB, fills the words of missing or incomplete PRBs,
+  ends a carrier or holds beats for the next slot
+- in the cycle after each word that the block fills for a missing or incomplete PRB
+- while code construction runs
+- from the second cycle after the timeout of a receiving slot falls due (``TIMEOUT``) to the cycle after the
+  slot's close, or in that second cycle alone if the slot has closed sooner
+- when an arm is pending, from the second cycle after the close of a slot until the next slot receives
+
+Otherwise it is high, and beats that no slot needs are taken and dropped. Up to four beats can be taken behind the
+beat that closes a slot before ``s_axis_tready`` falls. With an arm pending they are kept, and the next slot
+handles them as its first beats with its own configuration. Without one they are dropped like any beat that no slot
+needs, and an arm written later keeps only those of them not yet evaluated. With an arm pending, a slot closed by
+the timeout takes no beat after its close.
 
 ``s_axis_tready`` falls asynchronously when ``rst_core_n`` asserts, at any point of the ``clk_core`` cycle
 (Resets in the integration notes).

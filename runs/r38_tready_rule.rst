@@ -24,7 +24,7 @@ it falls due and is taken once every beat taken before has been evaluated and it
 ``s_axis_tready`` stays low. A slot that closes in the cycle before the timeout falls due, in that cycle or in
 the next still sees the signal, and ``s_axis_tready`` is low for that one cycle.
 
-The sentence now gives each term as the interface sees it (four beats taken and not yet evaluated, the cycle
+The list now gives each term as the interface sees it (four beats taken and not yet evaluated, the cycle
 after a word filled for a missing or incomplete PRB, construction, the timeout from the second cycle after it
 falls due to the cycle after the close, and the pending arm). The RTL is unchanged.
 
@@ -32,7 +32,7 @@ Check
 -----
 
 ``make tready-rule`` runs ``tests/tready_rule/tready_rule_tb.sv`` on 1.6's RTL. In every cycle out of reset it
-computes the sentence's conditions from the ports and from four events read inside the block (a beat evaluated,
+computes the listed conditions from the ports and from four events read inside the block (a beat evaluated,
 a word filled, the close and the timeout falling due), with construction and the pending arm as ``STATUS`` bits 3
 and 2 show them, and fails on any cycle where ``s_axis_tready`` disagrees. The random cases arm at random, so
 arms often wait behind a slot in flight, and the sequential cases arm only with the block idle. Both draw
@@ -75,4 +75,4 @@ timeout (timeout_fill), 162,494 without the pending arm (random) and 333 with si
 
 Not checked here: cycles in reset are left out (the top-level testbench fails on ``s_axis_tready`` high during a
 core reset), and releases 1.0 to 1.5, whose close is not one moment (the interface's table of mended faults), were
-not run against the sentence. Only the corner case has a timeout falling due within a cycle of the close.
+not run against the list. Only the corner case has a timeout falling due within a cycle of the close.
