@@ -71,7 +71,8 @@ arms often wait behind a slot in flight, and the sequential cases arm only with 
 Each condition left out in turn, and the timeout's stretch cut to the six cycles after the slot's last cycle, fails: 27,129
 mismatches without the four beats, 926 without the filled word, 23,636 without construction, 5 without the
 timeout (timeout_fill), 162,494 without the pending arm (random) and 333 with six cycles. The whole target takes
-21 s on four threads and runs in ``make ci``.
+21 s on four threads and runs in ``make ci``, which passed on a clean clone of 548bd6f with an empty ``HOME``
+in 1,191 s, alone on 15 cores.
 
 Not checked here: cycles in reset are left out (the top-level testbench fails on ``s_axis_tready`` high during a
 core reset), and releases 1.0 to 1.5, whose close is not one moment (the interface's table of mended faults), were

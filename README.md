@@ -265,7 +265,7 @@ cycles with it low, cycle by cycle in eleven runs, with each condition left out 
 Last it runs 1.4's flow through detailed placement from 1.3's stages, with the flow checks, the floorplan and scan targets, the spare check and the scan shift
 simulation on the placed design, and the faults of the spare check and of the floorplan check (`make
 spares-ci-flow`, `make spares-faults`). On clean checkouts with an empty `HOME` it passed in 936 s (8478a66,
-alone on 15 cores), 1,040 s (aa4aaa0, with 1.6's layout of R35) and 1,167 s (29156a5, with simulations beside it), against the 20-minute aim (R33). Sign-off's lock check needs the locked files beside the project and is not applicable in
+alone on 15 cores), 1,040 s (aa4aaa0, with 1.6's layout of R35), 1,167 s (29156a5, with simulations beside it) and 1,191 s (548bd6f, alone, with `make tready-rule`), against the 20-minute aim (R33, R38). Sign-off's lock check needs the locked files beside the project and is not applicable in
 CI; `signoff lock` runs it where they are. `make finish` builds the GDS, `make eco leakage` the timing-ECO and leakage-recovery
 stages of 1.0, `make eco1` the ECO of 1.1 on that layout (after `make eco1-src`, the patched copy of the
 sources, and `make eco1-synth`, its synthesis), `make grade-STAGE` any stage of the 1 GHz grade (`grade-synth`,
